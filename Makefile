@@ -39,17 +39,28 @@ slice-floorplan:
 slice-place:
 	$(call orfs,mce_slice) place
 
-# Placed views for the top's trial: one session a corner, without drivers.
-# The top uses whatever slice placement exists and builds one if there is none.
+# Views of the routed slice for the top: one session a corner, with the
+# extracted parasitics and without drivers.
 SLICE_VIEWS := $(FLOW_BUILD)/mce_slice/views
-SLICE_PLACED := $(call results,mce_slice)/3_place.odb
+SLICE_FINAL := $(call results,mce_slice)/6_final.odb
 slice-abstract: $(SLICE_VIEWS)/mce_slice.lef
-$(SLICE_PLACED):
-	$(call orfs,mce_slice) place
-$(SLICE_VIEWS)/mce_slice.lef: $(SLICE_PLACED) flow/scripts/abstract.tcl
+$(SLICE_FINAL):
+	$(call orfs,mce_slice) finish
+$(SLICE_VIEWS)/mce_slice.lef: $(SLICE_FINAL) flow/scripts/abstract.tcl
 	mkdir -p $(SLICE_VIEWS)
 	for corner in slow typical fast; do \
-	  $(call orfs,mce_slice) CORNERS=$$corner ABSTRACT_VIEW=1 ABSTRACT_DB=$< VIEW_DIR=$(SLICE_VIEWS) \
+	  $(call orfs,mce_slice) CORNERS=$$corner ABSTRACT_VIEW=1 ABSTRACT_DB=$< \
+	    ABSTRACT_SPEF=$(call results,mce_slice)/6_final.spef VIEW_DIR=$(SLICE_VIEWS) \
+	    RUN_SCRIPT=$(ROOT)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
+	done
+
+# Views of the globally routed slice, so that the top's tree can start while
+# the slice is in detailed routing. The routed views replace them.
+slice-abstract-early: $(call results,mce_slice)/5_1_grt.odb
+	mkdir -p $(SLICE_VIEWS)
+	for corner in slow typical fast; do \
+	  $(call orfs,mce_slice) CORNERS=$$corner ABSTRACT_VIEW=1 ABSTRACT_DB=$< \
+	    ABSTRACT_GLOBAL_ROUTE=1 VIEW_DIR=$(SLICE_VIEWS) \
 	    RUN_SCRIPT=$(ROOT)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
 	done
 
@@ -89,6 +100,48 @@ top-early:
 	signoff run signoff/mce_top.toml --early $(call results,mce_top)/3_place.odb \
 	  --out build/flow/early_top
 
+# Targets that sign-off does not measure, on each level's database. The flow
+# stops at placement so far, so the placed database stands in for 6_final.odb.
+TARGETS := $(ROOT)/build/targets
+TARGETS_DB ?= 3_place.odb
+.PHONY: slice-targets top-targets flat-sta
+slice-targets:
+	openroad -exit -no_init -python $(ROOT)/flow/check_targets.py mce_slice \
+	  $(call results,mce_slice)/2_floorplan.odb $(call results,mce_slice)/$(TARGETS_DB)
+top-targets:
+	openroad -exit -no_init -python $(ROOT)/flow/check_targets.py mce_top \
+	  $(call results,mce_top)/2_floorplan.odb $(call results,mce_top)/$(TARGETS_DB)
+
+# Flat timing of the top with its four slices in sta, one session a corner
+# and mode. The inputs are sign-off's final netlists and its parasitics of
+# each corner (ORFS writes one 6_final.spef, which can be given instead).
+# FLAT_NO_SPEF=1 and FLAT_IDEAL_CLOCKS=1 serve development and never pass.
+FLAT_OUT ?= $(TARGETS)/flat_sta
+FLAT_TOP ?= $(ROOT)/build/signoff/mce_top
+FLAT_SLICE ?= $(ROOT)/build/signoff/mce_slice
+FLAT_TOP_NETLIST ?= $(FLAT_TOP)/layout/final.v
+FLAT_SLICE_NETLIST ?= $(FLAT_SLICE)/layout/final.v
+FLAT_TOP_SPEF_slow ?= $(FLAT_TOP)/parasitics/SS.spef
+FLAT_TOP_SPEF_fast ?= $(FLAT_TOP)/parasitics/FF.spef
+FLAT_SLICE_SPEF_slow ?= $(FLAT_SLICE)/parasitics/SS.spef
+FLAT_SLICE_SPEF_fast ?= $(FLAT_SLICE)/parasitics/FF.spef
+FLAT_LIBS_slow = WC_NLDM_LIB_FILES
+FLAT_LIBS_fast = BC_NLDM_LIB_FILES
+platform_list = $(shell $(MAKE) -s -C $(FLOW_HOME) --no-print-directory \
+	DESIGN_CONFIG=$(ROOT)/flow/mce_top/config.mk WORK_HOME=$(FLOW_BUILD)/mce_top print-$(1) | sed 's/^$(1): //')
+flat_session = FLAT_CORNER=$(1) SIGNOFF_MODE=$(2) \
+	FLAT_LIBS="$(call platform_list,$(FLAT_LIBS_$(1))) $(call platform_list,ADDITIONAL_LIBS)" \
+	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
+	FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(1)) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF_$(1)) \
+	FLAT_NO_SPEF=$(FLAT_NO_SPEF) FLAT_IDEAL_CLOCKS=$(FLAT_IDEAL_CLOCKS) \
+	FLAT_SDC=$(ROOT)/flow/mce_top/constraints/$(2).sdc FLAT_REPORT=$(FLAT_OUT)/$(2)_$(1).rpt \
+	sta -no_init -no_splash -threads $(NUM_CORES) -exit $(ROOT)/flow/flat_sta.tcl
+flat-sta:
+	rm -rf $(FLAT_OUT)
+	status=0; \
+	$(foreach corner,slow fast,$(foreach mode,func shift,$(call flat_session,$(corner),$(mode)) || status=1; )) \
+	exit $$status
+
 # Any other ORFS target of one level, for example slice-do-3_3_place_gp
 slice-%:
 	$(call orfs,mce_slice) $*
@@ -96,7 +149,7 @@ top-%:
 	$(call orfs,mce_top) $*
 
 # Sign-off stands in for the stages that exist so far.
-signoff: slice-place slice-check slice-early top-place top-check top-early
+signoff: slice-place slice-check slice-early top-place top-check top-early slice-targets top-targets scan-sim xcheck
 
 clean:
 	rm -rf $(FLOW_BUILD)/mce_slice $(FLOW_BUILD)/mce_top
@@ -110,6 +163,44 @@ model-test:
 sim:
 	signoff run signoff/mce_top.toml --only design,bench --out build/sim/mce_top
 
+# Scan shift through every chain, on the latest database of each level unless
+# a netlist (.v or .odb) is given, for example
+# make scan-sim SCAN_SLICE_NETLIST=path/6_final.odb SCAN_TOP_NETLIST=path/6_final.odb
+SCAN_BUILD := $(ROOT)/build/scan
+latest_db = $(lastword $(wildcard $(foreach stage,3_place 4_cts 5_route 6_final,$(call results,$(1))/$(stage).odb)))
+stitch_log = $(FLOW_BUILD)/$(1)/logs/asap7/$(1)/base/3_3_place_gp.log
+SCAN_SLICE_NETLIST ?= $(call latest_db,mce_slice)
+SCAN_TOP_NETLIST ?= $(call latest_db,mce_top)
+
+.PHONY: scan-sim scan-sim-slice scan-sim-top xcheck
+scan-sim: scan-sim-slice scan-sim-top
+scan-sim-slice:
+	FLOW_HOME=$(FLOW_HOME) python3 flow/scan_shift.py mce_slice $(SCAN_SLICE_NETLIST) \
+	  --log $(call stitch_log,mce_slice) --out $(SCAN_BUILD)/mce_slice
+scan-sim-top:
+	FLOW_HOME=$(FLOW_HOME) python3 flow/scan_shift.py mce_top $(SCAN_TOP_NETLIST) \
+	  --log $(call stitch_log,mce_top) --slice-netlist $(SCAN_SLICE_NETLIST) \
+	  --slice-log $(call stitch_log,mce_slice) --out $(SCAN_BUILD)/mce_top
+
+# Four-state run of the RTL in Icarus: no control output unknown after reset.
+# Icarus cannot parse the path delays in the kit's fakeram models, so their
+# specify blocks are dropped in a copy.
+XCHECK_RTL ?= rtl
+XCHECK_BUILD := $(SCAN_BUILD)/xcheck
+KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog
+xcheck:
+	mkdir -p $(XCHECK_BUILD)
+	for ram in fakeram_256x128 fakeram_256x64; do \
+	  sed '/^ *specify/,/^ *endspecify/d' $(KIT_MODELS)/$$ram.v > $(XCHECK_BUILD)/$$ram.v || exit 1; \
+	done
+	iverilog -g2012 -s xcheck_tb -o $(XCHECK_BUILD)/sim \
+	  $(XCHECK_RTL)/mce_pkg.sv $(filter-out %/mce_pkg.sv,$(sort $(wildcard $(XCHECK_RTL)/*.sv))) \
+	  tb/xcheck_tb.sv tb/models/fakeram7_64x256.sv $(XCHECK_BUILD)/fakeram_256x128.v $(XCHECK_BUILD)/fakeram_256x64.v \
+	  $(KIT_MODELS)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v >$(XCHECK_BUILD)/compile.log 2>&1 \
+	  || { cat $(XCHECK_BUILD)/compile.log; exit 1; }
+	vvp -n $(XCHECK_BUILD)/sim >$(XCHECK_BUILD)/sim.log 2>&1; status=$$?; cat $(XCHECK_BUILD)/sim.log; \
+	  test $$status -eq 0 && grep -qx "XCHECK PASS" $(XCHECK_BUILD)/sim.log
+
 # Continuous integration: function of both levels, the slice through detailed
 # placement with its own checks, and the early sign-off of both levels
 CI := $(ROOT)/build/ci
@@ -121,7 +212,7 @@ ci_orfs = $(MAKE) -j1 -C $(FLOW_HOME) --no-print-directory \
 ci_results = $(CI)/$(1)/results/asap7/$(1)/base
 
 .PHONY: ci ci-model ci-function-top ci-function-slice ci-slice-flow ci-top-synth ci-early
-ci: ci-model ci-function-top ci-function-slice ci-slice-flow ci-top-synth
+ci: ci-model ci-function-top ci-function-slice ci-coverage ci-slice-flow ci-top-synth
 	$(MAKE) --no-print-directory ci-early
 
 ci-model: model-test
@@ -131,6 +222,11 @@ ci-function-top:
 
 ci-function-slice:
 	signoff run signoff/mce_slice.toml --only lock,design,bench,mutants --out build/ci/function_slice
+
+.PHONY: ci-coverage
+ci-coverage:
+	signoff run signoff/mce_top.toml --only coverage --out build/ci/coverage_top
+	signoff run signoff/mce_slice.toml --only coverage --out build/ci/coverage_slice
 
 ci-slice-flow:
 	rm -rf $(CI)/mce_slice

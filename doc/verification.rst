@@ -82,15 +82,40 @@ run                         what it covers
                             angle 0; largest shifts each way, fractions near 0 and 1;
                             regions of phase 0 beside turned regions in one tile
 ``test=tags``               tags that change early, skip an angle, start at a nonzero
-                            angle, or miss ``last_angle`` after angle 7
+                            angle, or miss ``last_angle`` after angle 7; a new tile while
+                            the angle before it is still in its correlation or its loop
 ``test=reset_core``         ``rst_core_n`` alone in mid-traffic and at its minimum length,
-                            an access in the first cycle after the release
+                            an access in the first cycle after the release; two angle
+                            starts over 131,072 cycles apart, read back as 65535
 ``test=reset_fabric``       ``hresetn`` alone in mid-traffic and at its minimum length,
-                            an access in the first cycle after the release
+                            an access in the first cycle after the release; ``hresetn``
+                            in test mode, where that access must be served
 ``test=reset_both``         both resets at their minimum length, alone and together, from
                             a random state and in each cycle of a configuration and a
                             snapshot handshake
 ==========================  ================================================================
+
+Coverage
+--------
+
+Coverage is measured by the sign-off's coverage check on the RTL, over all
+twelve runs together: lines, and branches (both arms of every ``if`` and
+``?:``, and every ``case`` item), with the four slices counted as one. Each
+level must reach 90% of both. Points in constant functions and in code that a
+parameter switches off are not counted (21 in the slice, 37 at the top). With
+``--only design,bench,coverage,mutants`` on the present RTL and runs, every
+counted line and branch is reached, and nothing is excluded. Three branches of
+the top are reached only by the last cases of the tags, reset_core and
+reset_fabric runs: the cancel of an angle whose correlation has started, the
+saturation of the angle period, and the reset synchronizer's bypass in test
+mode. ``make ci-coverage`` repeats the check for both levels.
+
+=====  ===============  =============
+level  lines            branches
+=====  ===============  =============
+slice  453 of 453       119 of 119
+top    1,268 of 1,268   421 of 421
+=====  ===============  =============
 
 Mutants that no test can show
 -----------------------------

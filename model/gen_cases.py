@@ -384,6 +384,22 @@ def case_tags():
     for angle, image in enumerate(images):
         case.angle(image, 0x6C, angle, False)
     case.tile(case.motion(2), 0x6D)
+
+    # tags change within the first beats of angle 2, while the loop of angle 1
+    # still runs under that stream
+    images = case.motion(3)
+    case.angle(images[0], 0x6E, 0, False)
+    case.angle(images[1], 0x6E, 1, False)
+    case.angle(images[2], 0x6E, 2, True, stop=8)
+    case.tile(case.motion(2), 0x6F)
+
+    # a new tile where angle 2 is due, held back by a commit of about 80 cycles
+    # so that it arrives while angle 1 is being correlated
+    images = case.motion(2)
+    case.angle(images[0], 0x70, 0, False)
+    case.angle(images[1], 0x70, 1, False)
+    case.commit(Config(correct=1, smooth=0, gain=0x0300))
+    case.tile(case.motion(2), 0x71)
     return case
 
 

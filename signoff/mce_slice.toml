@@ -6,6 +6,11 @@ synth = "build/flow/mce_slice/results/asap7/mce_slice/base/1_2_yosys.v"
 odb = "build/flow/mce_slice/results/asap7/mce_slice/base/6_final.odb"
 gds = "build/flow/mce_slice/results/asap7/mce_slice/base/6_final.gds"
 
+# Memory power for IR, from the specification
+[power]
+macro_mw.fakeram_256x128 = 3.0
+macro_mw.fakeram7_64x256 = 2.5
+
 [[mode]]
 name = "func"
 sdc = ["flow/mce_slice/constraints/func.sdc"]
@@ -43,6 +48,11 @@ name = "fakeram_256x128"
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the slice's reset comes already synchronized from the top, whose synchronizer takes the test-mode bypass, so the slice keeps the port only for a uniform scan interface"
 
 [[inserted]]
 hold = { scan_en = 0 }

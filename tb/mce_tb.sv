@@ -1343,9 +1343,13 @@ module mce_tb;
   endtask
 
   task automatic arm_first_access();
+    arm_first_transfer(chance(50));
+  endtask
+
+  task automatic arm_first_transfer(input bit write);
     ahb_request_t request;
     ahb_next_id++;
-    first_access_write = chance(50);
+    first_access_write = write;
     first_access_address = first_access_write ? (chance(50) ? REG_IRQ_ENABLE : REG_CTRL) : REG_ID;
     first_access_value = $urandom;
     request.id = ahb_next_id;
@@ -1379,6 +1383,7 @@ module mce_tb;
       if (kind == RESULT_OKAY) first_reads_served++; else first_reads_ignored++;
     end
     if (!first_access_write && kind == RESULT_OKAY && data !== ID_VALUE) fail($sformatf("first read after hresetn returns ID %h", data));
+    if (scan_mode && !first_access_write && kind != RESULT_OKAY) fail("first read after hresetn in test mode not served");
 
     // Both sticky bits count from the first snapshot after hresetn, and two
     // snapshots take longer than this read.
@@ -1392,6 +1397,9 @@ module mce_tb;
 
     if (first_access_write) begin
       ahb_read(first_access_address, value);
+      if (scan_mode && value !== {30'd0, first_access_value[1:0]}) begin
+        fail($sformatf("register %h reads %h after the first write after hresetn in test mode", first_access_address, value));
+      end
       if (first_access_address == REG_CTRL) begin
         if (value !== 32'h3 && value !== {30'd0, first_access_value[1:0]}) fail($sformatf("CTRL reads %h after the first write after hresetn", value));
         shadow_ctrl = value[1:0];
@@ -1646,6 +1654,53 @@ module mce_tb;
       drain();
       settled_counters();
     end
+  endtask
+
+  // In test mode hresetn reaches the hclk logic without its synchronizer, so
+  // the transfer in the first cycle after the release must be served.
+  task automatic test_mode_fabric_reset();
+    drain();
+    @(posedge hclk);
+    #(hclk_quarter);
+    scan_mode = 1'b1;
+    for (int write = 0; write < 2; write++) begin
+      fabric_reset_assert(2);
+      arm_first_transfer(write[0]);
+      while (hresetn !== 1'b1) @(posedge hclk);
+      check_after_fabric_reset();
+    end
+    @(posedge hclk);
+    #(hclk_quarter);
+    scan_mode = 1'b0;
+  endtask
+
+  // An angle period saturates at 65535. The gap is over 131,072 cycles, so
+  // that a 16- or 17-bit count that wraps reads a short period instead.
+  task automatic long_period();
+    bit lost;
+    logic [31:0] value;
+    logic [31:0] held;
+    int gap_end;
+    model_mode = 1'b0;
+    send_generated_tile(1, lost);
+    drain();
+    settled_counters();
+    ahb_read(REG_ANGLE_LAST, held);
+    gap_end = core_cycle + 131072;
+    while (core_cycle < gap_end) begin
+      repeat (8192) @(posedge clk_core);
+      ahb_read(REG_ANGLE_LAST, value);
+      if (value !== held) fail($sformatf("ANGLE_LAST moved from %0d to %0d with no angle taken", held, value));
+    end
+    send_generated_tile(1, lost);
+    if (lost) fail("tile after the idle gap lost");
+    drain();
+    if (angle_period_last != 65535) fail($sformatf("the idle gap gave a period of only %0d cycles", angle_period_last));
+    settled_counters();
+    ahb_read(REG_ANGLE_LAST, value);
+    if (value !== 32'hFFFF) fail($sformatf("ANGLE_LAST reads %0d after an angle period of over 65535 cycles", value));
+    ahb_read(REG_ANGLE_MAX, value);
+    if (value !== 32'hFFFF) fail($sformatf("ANGLE_MAX reads %0d after an angle period of over 65535 cycles", value));
   endtask
 
   // counters after the traffic
@@ -2005,8 +2060,14 @@ module mce_tb;
 
     case (test_name)
       "ahb": register_test();
-      "reset_core": random_state_resets(4, 3'b001);
-      "reset_fabric": random_state_resets(3, 3'b010);
+      "reset_core": begin
+        random_state_resets(4, 3'b001);
+        long_period();
+      end
+      "reset_fabric": begin
+        random_state_resets(3, 3'b010);
+        test_mode_fabric_reset();
+      end
       "reset_both": begin
         random_state_resets(5, 3'b111);
         handshake_sweep(12);

@@ -55,3 +55,23 @@ export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(SCRIPT_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(SCRIPT_DIR)/place_repair.tcl
 export SCAN_CHAINS = clk_core:0 clk_core:1
+
+# Clock tree
+export MCE_SCRIPT_DIR = $(SCRIPT_DIR)
+export MCE_SDC_FILE = $(SDC_FILE)
+export PRE_CTS_TCL = $(SCRIPT_DIR)/cts_detach_srams.tcl
+export POST_CTS_TCL = $(SCRIPT_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# The fakeram inputs want about 50 ps of hold, and flat timing reads a few ps
+# less than the block alone.
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# Routing
+export MCE_CLOCK_LAYERS = M4-M5
+export PRE_GLOBAL_ROUTE_TCL = $(SCRIPT_DIR)/route_layers.tcl
+export SKIP_REPORT_METRICS = 1
+# Repair after global routing works on the worst fifth of the failing
+# endpoints, which bounds its run time; the rest follow from shared paths.
+export TNS_END_PERCENT = 20

@@ -31,6 +31,7 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_VIEWS)/mce_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_VIEWS)/mce_slice_fast.lib
 export LAYER_PARASITICS_FILE = $(SCRIPT_DIR)/set_rc.tcl
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/flow/mce_slice/results/asap7/mce_slice/base/6_final.gds
 
 # Floorplan
 # Two slice rows, the row channel and 8 um margins set the height, and the
@@ -59,3 +60,28 @@ export ENABLE_DPO = 0
 export POST_GLOBAL_PLACE_TCL = $(SCRIPT_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(SCRIPT_DIR)/place_repair.tcl
 export SCAN_CHAINS = clk_core:8 clk_core:9 clk_core:10 hclk:11
+
+# Clock tree
+# The slices come in with their clock insertion delay in their Liberty, and
+# the tree balances their pins against the port registers in the strips.
+export MCE_SCRIPT_DIR = $(SCRIPT_DIR)
+export MCE_SDC_FILE = $(SDC_FILE)
+export PRE_CTS_TCL = $(SCRIPT_DIR)/cts_detach_srams.tcl
+export POST_CTS_TCL = $(SCRIPT_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# Routing
+# Over the slices only M6 and M7 are free, and they carry little besides the
+# pass-through hop and the power straps, which the router already sees as
+# blockages. The platform's 25% derate there left the pin bands over capacity.
+export MCE_CLOCK_LAYERS = M4-M7
+export MCE_LAYER_ADJUSTMENT = M6 0.05 M7 0.05
+export PRE_GLOBAL_ROUTE_TCL = $(SCRIPT_DIR)/route_layers.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(SCRIPT_DIR)/route_repair.tcl
+export TNS_END_PERCENT = 20
+export MCE_REPAIR_ITERATIONS = 400
+export SKIP_REPORT_METRICS = 1

@@ -11,6 +11,12 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   # Sign-off times the functional mode with shift off. The flow leaves scan_en
   # free, so the shift paths get hold repair along with the functional ones.
   set_case_analysis 0 [get_ports scan_en]
+} elseif {![info exists ::env(ABSTRACT_VIEW)]} {
+  # In the flow scan_en stays free, for the hold repair of the shift paths.
+  # Its setup belongs to the 10 ns shift mode, and against this mode's clock
+  # tree latency it only sent the repair after paths that sign-off never
+  # times in this mode.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # Boundary drive and load

@@ -1,0 +1,30 @@
+# Timing repair on the built tree
+#
+# The port budgets follow the tree's mean arrival, so the constraints are read
+# again once the clocks are propagated. The flow's own repair in the clock
+# tree step is skipped because it would still see the placement budgets.
+
+source $::env(MCE_SCRIPT_DIR)/cts_attach_srams.tcl
+
+set ::clock_tree_built 1
+read_sdc $::env(MCE_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+# Where a level sets an iteration limit, setup repair stops there, because
+# paths that the tree's skew holds back take hours without converging.
+if {[info exists ::env(MCE_REPAIR_ITERATIONS)]} {
+  repair_timing_helper -max_iterations $::env(MCE_REPAIR_ITERATIONS)
+} else {
+  repair_timing_helper
+}
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
