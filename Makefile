@@ -54,6 +54,23 @@ $(SLICE_VIEWS)/mce_slice.lef: $(SLICE_FINAL) flow/scripts/abstract.tcl
 	    RUN_SCRIPT=$(ROOT)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
 	done
 
+# Timing ECO on the routed slice with its extracted parasitics, as the
+# flow variant eco; its final database, GDS and views are the slice's hand-off.
+SLICE_ECO := $(FLOW_BUILD)/mce_slice/results/asap7/mce_slice/eco
+.PHONY: slice-eco slice-eco-abstract
+slice-eco: $(SLICE_FINAL)
+	mkdir -p $(SLICE_ECO)
+	$(call orfs,mce_slice) FLOW_VARIANT=eco ECO_DB=$(SLICE_FINAL) \
+	  ECO_SPEF=$(call results,mce_slice)/6_final.spef \
+	  RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	$(call orfs,mce_slice) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+slice-eco-abstract:
+	for corner in slow typical fast; do \
+	  $(call orfs,mce_slice) CORNERS=$$corner ABSTRACT_VIEW=1 ABSTRACT_DB=$(SLICE_ECO)/6_final.odb \
+	    ABSTRACT_SPEF=$(SLICE_ECO)/6_final.spef VIEW_DIR=$(SLICE_VIEWS) \
+	    RUN_SCRIPT=$(ROOT)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
+	done
+
 # Views of the globally routed slice, so that the top's tree can start while
 # the slice is in detailed routing. The routed views replace them.
 slice-abstract-early: $(call results,mce_slice)/5_1_grt.odb

@@ -75,3 +75,7 @@ export SKIP_REPORT_METRICS = 1
 # Repair after global routing works on the worst fifth of the failing
 # endpoints, which bounds its run time; the rest follow from shared paths.
 export TNS_END_PERCENT = 20
+
+# ECO on the routed block
+export ECO_ITERATIONS = 300
+export ECO_HOLD_MARGIN = 5
