@@ -106,6 +106,14 @@ top-floorplan: top-synth
 top-place: top-floorplan
 	$(call orfs,mce_top) place
 
+# The top's global routing is a script of its own, because it goes on with
+# overflow; detailed routing and fill are the flow's.
+.PHONY: top-route
+top-route:
+	$(call orfs,mce_top) RUN_SCRIPT=$(ROOT)/flow/scripts/global_route_congested.tcl \
+	  RUN_LOG_NAME_STEM=5_1_grt run
+	$(call orfs,mce_top) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
 top-check:
 	openroad -exit -no_init -python $(ROOT)/flow/check_floorplan.py mce_top \
 	  $(call results,mce_top)/2_floorplan.odb $(call results,mce_top)/3_place.odb

@@ -546,6 +546,17 @@ remain for logic and wire, and the RTL is pipelined to that. Partition ports
 are registered on both sides, and each side of the boundary gets 40% of the
 cycle.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 6c5894c (the last change to ``rtl/``). From the
+first placed scan netlist the slice core is 191.43 x 140.13 um (die 195.75 x
+144.45 um), where the scan netlist, taps and macros measure 51.00% at the
+floorplan (run ``slice_place_5``). Two slice rows, the 11.88 um row channel
+and 8 um margins north and south give a die height of 316.78 um, and two
+12 um strips and a 59.67 um spine give a width of 475.17 um, so the outline
+is 475.17 x 316.78 um, 3:2. That outline is the target for revision 1.
+
 Revision 2
 ----------
 
@@ -555,3 +566,8 @@ from 8 to 3 um and the row channel from 12 to 6 um, which saves 16 um, so each
 slice row loses only about 2.6 um and a slice at 51% reaches about 52.1%,
 against the 56% ceiling. North, west and east pins keep their positions
 relative to the north-west corner, and south pins keep their order and x.
+
+From the measured revision 1 the figure is this. Eight percent of 316.78 um
+is 25.34 um. The margins give 10 um and the row channel 5.88 um, so the two
+slice rows give up the other 9.46 um, 4.73 um each. A slice core of 191.43 x
+135.40 um then holds the same cells at 52.8%, under the 56% ceiling.

@@ -14,3 +14,7 @@ top_place,mce_top,placement,-680.0,-382.6,118,,,8765,run 5; two CORDIC steps a c
 top_place,mce_top,placement,-181.0,-21.5,103,,,11118,70444 cells; pass-through hop repeaters legalized off the slices
 top_place,mce_top,placement,-44.3,-2.5,129,1060,,11102,final; pass-through pins and strip registers level with the row channel (64 um pin band)
 top_place,mce_top,placement,-70.9,-0.87,111,1596,,,pass-through pin band widened to 112 um; dropped
+slice_route,mce_slice,clock tree,-1.67,-0.002,0,,,,6984 hold buffers (mostly scan); SRAM clocks on the register tree; placement parasitics
+slice_route,mce_slice,global route,-81.3,-5.05,1386,0,,,repair after global routing; gated clock branches late on global-route parasitics
+slice_route,mce_slice,detailed route,,,,,0,,55 min on 8 threads
+slice_route,mce_slice,sign-off,-144.5,-13.83,0,,0,7699,extracted; 390 setup endpoints (port inputs behind hold chains); 59 slew and 60 clock-slew pins over

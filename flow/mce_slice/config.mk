@@ -73,8 +73,11 @@ export MCE_CLOCK_LAYERS = M4-M5
 export PRE_GLOBAL_ROUTE_TCL = $(SCRIPT_DIR)/route_layers.tcl
 export SKIP_REPORT_METRICS = 1
 # Repair after global routing works on the worst fifth of the failing
-# endpoints, which bounds its run time; the rest follow from shared paths.
+# endpoints with an iteration limit, and repairs no hold (see the script).
 export TNS_END_PERCENT = 20
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(SCRIPT_DIR)/route_repair.tcl
+export MCE_REPAIR_ITERATIONS = 400
 
 # ECO on the routed block
 export ECO_ITERATIONS = 300

@@ -80,6 +80,11 @@ export SETUP_SLACK_MARGIN = 0
 export MCE_CLOCK_LAYERS = M4-M7
 export MCE_LAYER_ADJUSTMENT = M6 0.05 M7 0.05
 export PRE_GLOBAL_ROUTE_TCL = $(SCRIPT_DIR)/route_layers.tcl
+# The pass-through bands in the edge strips stay over capacity (about 2,400
+# overflows after 20 rip-up rounds, falling slowly), so global routing goes
+# on with them and detailed routing is capped; the bands are open work.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
+export DETAILED_ROUTE_END_ITERATION = 6
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(SCRIPT_DIR)/route_repair.tcl
 export TNS_END_PERCENT = 20
