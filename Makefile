@@ -125,10 +125,9 @@ top-early:
 	signoff run signoff/mce_top.toml --early $(call results,mce_top)/3_place.odb \
 	  --out build/flow/early_top
 
-# Targets that sign-off does not measure, on each level's database. The flow
-# stops at placement so far, so the placed database stands in for 6_final.odb.
+# Targets that sign-off does not measure, on each level's final database
 TARGETS := $(ROOT)/build/targets
-TARGETS_DB ?= 3_place.odb
+TARGETS_DB ?= 6_final.odb
 .PHONY: slice-targets top-targets flat-sta
 slice-targets:
 	openroad -exit -no_init -python $(ROOT)/flow/check_targets.py mce_slice \
@@ -173,8 +172,26 @@ slice-%:
 top-%:
 	$(call orfs,mce_top) $*
 
-# Sign-off stands in for the stages that exist so far.
-signoff: slice-place slice-check slice-early top-place top-check top-early slice-targets top-targets scan-sim xcheck
+# Both levels to GDS, then sign-off and our own checks on every level. Every
+# check runs, and the target fails at the end if any of them failed.
+SIGNOFF_CORES ?= 6
+.PHONY: slice-gds top-gds
+slice-gds: slice-abstract
+top-gds: slice-gds
+	$(call orfs,mce_top) cts
+	$(MAKE) --no-print-directory top-route
+	$(call orfs,mce_top) do-finish do-gds
+
+signoff: top-gds
+	status=0; \
+	signoff run signoff/mce_slice.toml -j $(SIGNOFF_CORES) --record || status=1; \
+	signoff run signoff/mce_top.toml -j $(SIGNOFF_CORES) --record || status=1; \
+	for check in slice-check top-check slice-targets top-targets scan-sim xcheck flat-sta; do \
+	  $(MAKE) --no-print-directory $$check \
+	    SCAN_SLICE_NETLIST=$(call results,mce_slice)/6_final.odb \
+	    SCAN_TOP_NETLIST=$(call results,mce_top)/6_final.odb || status=1; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf $(FLOW_BUILD)/mce_slice $(FLOW_BUILD)/mce_top

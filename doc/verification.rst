@@ -117,6 +117,28 @@ slice  453 of 453       119 of 119
 top    1,268 of 1,268   421 of 421
 =====  ===============  =============
 
+Netlist checks of our own
+-------------------------
+
+Two checks cover what the sign-off does not, and run under ``make signoff``.
+
+``make scan-sim`` traces every scan chain of a level from its netlist (scan
+input, SI, QN and any buffers, to the scan output of the same index) and
+compares the chains with the stitching log. It then shifts a pattern 64 bits
+longer than each chain through it in Icarus, with the kit's cell models and
+``scan_en`` and ``scan_mode`` at 1, and checks every bit out with the
+chain's inversion (SDFH has only QN, so every stage inverts). At the top the
+slices' chains are traced through the slice netlist. On the routed slice it
+found two chains of 3,109 flops, both inverting, with no wrong bit.
+
+``make xcheck`` runs a four-state simulation of the RTL in Icarus. Both
+resets are held for exactly their minimum length from an unknown start, and
+then every control output (``bf_ready``, ``out_valid``, ``out_last``,
+``pt_out_valid``, ``scan_out``, ``ahb_hreadyout``, ``ahb_hresp`` and
+``ahb_irq``) must be 0 or 1 at every edge of its clock, through an ID read,
+a register write and one full tile. Data outputs are not checked, and
+``pt_out_data`` has no reset by design.
+
 Mutants that no test can show
 -----------------------------
 

@@ -109,6 +109,13 @@ fails on setup, slew and the clocks:
   slew/func/TT (clock pins): 197.98 ps (at most 60), u_input.buffer_write_data[23]/CLK; 60 of 6218 pins over
   port_skew/func/SS/clk_core: 0.05411 ns (at most 0.04545), u_apply.read_buffer at 0.3835, mean 0.3293
 
+The verdict of the second full run, after the pending list was brought up to
+date and ``scan_mode`` was listed:
+
+.. code-block:: text
+
+  SIGNOFF OPEN mce_slice (not signed off): 24 passed; open: slack, clocks, electrical
+
 The worst setup paths are port inputs behind eleven hold buffers
 (``hold21424`` to ``hold11138``, 450 ps) that the repair after global routing
 inserted. The first run also listed ``scan_mode`` as an unread input; the

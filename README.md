@@ -9,9 +9,9 @@ streams the mean out. The top holds four copies of the hardened partition
 32-bit AHB-Lite register file and the output buffer. The target is ASAP7 at
 1.1 GHz (SS, 0.63 V, 100 C), with 22 SRAM macros.
 
-![Placed slice: input buffers, accumulators and the 64x256 along the south edge, ports on the east edge](runs/slice_place.png)
+![Routed slice: input buffers, accumulators and the 64x256 along the south edge, ports on the east edge](runs/slice_route.png)
 
-The placed slice of run `slice_place_5` (ports on the east edge, facing the spine).
+The routed slice of run `slice_route` (ports on the east edge, facing the spine).
 
 The design is described in `doc/`: the specification (data flow, arithmetic,
 schedule, resets, floorplan and clocking), the interface (ports, registers,
@@ -19,25 +19,42 @@ collisions), the verification plan and the design review.
 
 ## Status
 
-The design is not signed off. Both levels are synthesized and placed at
-1.1 GHz at the SS corner with scan flops, clock gates, 5% OCV and the
-specified uncertainty; clock trees, routing, GDS and a full `signoff run`
-have not been done yet. The open items and their figures stand in
-`signoff/pending`.
+The design is not signed off. The RTL is frozen at commit 6c5894c, and the
+die outline that it gives is 475.17 x 316.78 um (3:2). Both levels have been
+through the clock tree and routing at 1.1 GHz at the SS corner, with scan
+flops, clock gates, 5% OCV and the specified uncertainty.
 
-What `signoff` has passed (runs of `make ci`): `lock`, `design`, `bench` (12
-runs) and `mutants` at both levels, and the early checks (`sdc`,
-`constrained`, `exceptions`, taps) on the placed slice and the synthesized
-top. The RTL is not frozen.
+The slice is routed clean (no router violation) and has a GDS. Its full
+`signoff run` passes function (bench, gatesim, coverage, mutants),
+equivalence, crossings, the layout checks, DRC, the LVS trace, power, IR
+drop and hold at every corner, and fails setup (-144.5 ps), slew and clock
+slew, and port skew on one register (run record `slice_route`).
 
-Known weaknesses, each also in the documents or the run records:
+The top has been through the clock tree and global routing with the routed
+slice's GDS and views: after global routing it stands at WNS -141.1 ps
+(TNS -40.8 ns) and hold -247.7 ps at SS, on global-route parasitics (run
+record `top_route`). Its detailed routing, GDS and full sign-off run are not
+done yet.
 
-- The top is placed at -44.3 ps (TNS -2.54 ns), inside the trial's 5% of
-  the period but not met; the clock tree and routing still have to come.
-  Its global routing leaves 1,060 overflows, mostly in the west and east pin
-  bands and along the row channel.
+The open items and their figures stand in `signoff/pending`. What still
+misses and why:
+
+- Clock trees. On both levels the tree builder balances the large gated
+  branches coarsely against the ungated registers: the top's register
+  groups lie about 200 ps apart after the tree, which is most of its setup
+  and hold miss. Global routing also estimates the slice's gated branches up
+  to 150 ps later than extraction does; the hold repair on that estimate put
+  buffer chains on port inputs that now miss setup. The flow no longer
+  repairs hold after global routing, but no level has been routed with that
+  yet.
+- The top's pass-through bands in the west and east strips stay over
+  capacity in global routing (about 2,300 overflows).
+- The routed-slice ECO (`make slice-eco`) repairs setup to -32.9 ps on the
+  extracted parasitics, but its incremental global route did not finish in
+  40 minutes, so it has no database yet.
 - The top has 70,444 cells after synthesis, over the 48,000 that the size
-  check allows for the specification's planned 32,000.
+  check allows for the specification's planned 32,000, and the slice 43,816
+  against its 26,000 estimate.
 - The rotation CORDIC keeps two add and subtract steps in series, 742 ps of
   logic unplaced at SS (review case 16).
 - The reference update shifts with a floor, which gives faint still regions a
@@ -50,22 +67,25 @@ Known weaknesses, each also in the documents or the run records:
 
 ## Targets and results
 
-| target | specification | measured | run, RTL commit |
+| target | specification | measured | run |
 |---|---|---|---|
-| clock at SS, slice | 909 ps | placed WNS -2.0 ps, TNS -0.004 ns | `slice_place_5`, 252c24f |
-| clock at SS, top | 909 ps | placed WNS -44.3 ps, TNS -2.54 ns | `top_place`, channel hop, 6c5894c |
-| angle period | at most 1,103 + 256/LANES = 1,359 | 1,294 cycles (LANES = 1) | bench `test=workload`, ff840ce |
-| displacement loop | at most 36 cycles | 33 cycles | bench `test=workload`, ff840ce |
-| slice cells | about 26,000 | 43,821 after synthesis | `slice_place_5`, 252c24f |
-| top cells | about 16,000 (limit 32,000, 1.5 times) | 70,444 after synthesis (open) | `top_place` final, 6c5894c |
-| slice start utilisation | 51% | 51.00% | `slice_place_5`, 252c24f |
-| outline | 3:2 | 475.17 x 316.78 um | `top_place` final, 6c5894c |
-| SLVT share | at most 35% | 10.9% slice, 13% top | both runs above |
-| mutants caught | 26 of 30, 14 of 20 | slice 26 and 18, top 30 and 19 | `make ci`, ff840ce |
-| static IR drop, routed timing, DRC, LVS | sign-off | not run | |
+| clock at SS, slice | 909 ps | routed, extracted: WNS -144.5 ps, TNS -13.8 ns, hold met (2.7 ps at FF) | `slice_route` sign-off |
+| clock at SS, top | 909 ps | after global routing: WNS -141.1 ps, TNS -40.8 ns, hold -247.7 ps (estimates) | `top_route` |
+| angle period | at most 1,103 + 256/LANES = 1,359 | 1,294 cycles (LANES = 1) | bench `test=workload` |
+| displacement loop | at most 36 cycles | 33 cycles | bench `test=workload` |
+| slice cells | about 26,000 | 43,816 after synthesis, 58,225 routed | `slice_route` |
+| top cells | about 16,000 (limit 32,000, 1.5 times) | 70,444 after synthesis (open) | `top_place` final |
+| slice start utilisation | 51% | 51.00% | `slice_place_5` |
+| outline | 3:2 | 475.17 x 316.78 um | `top_place` final |
+| SLVT share | at most 35% | 12.5% slice (routed), 14.8% top (placed) | `slice_route`, `top_place` |
+| static IR drop, slice | 1.0% | passes the sign-off's bar | `slice_route` sign-off |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | `make ci` |
+| mutants caught | 26 of 30, 14 of 20 | slice 26 and 18, top 30 and 20 | `slice_route` sign-off, `make ci` |
+| DRC, LVS trace, slice | sign-off | pass | `slice_route` sign-off |
 
-The figures come from the run records in `runs/` at the commit that
-added them; `runs/runs.csv` lists every run.
+The figures come from the run records in `runs/` at the commit that added
+them; `runs/runs.csv` lists every run and `runs/signoff.csv` the figures of
+the last full sign-off runs.
 
 ## Layout of the repository
 
@@ -96,8 +116,14 @@ The test command, which `.ci/run` calls, is
     make ci
 
 It runs the lock comparison, the model's tests, `signoff run --only
-lock,design,bench,mutants` on both levels, the slice flow through
-detailed placement with the placement, floorplan and scan checks, and `signoff run --early` on
-both levels. Other targets: `make model` writes the vectors again, `make
-sim` runs the bench through sign-off, `make slice-place` and `make top-place`
-run the flow, and `make signoff` runs every level as far as the flow goes.
+lock,design,bench,mutants` and `--only coverage` on both levels, the slice
+flow through detailed placement with the placement, floorplan and scan
+checks, and `signoff run --early` on both levels. Other targets: `make
+model` writes the vectors again, `make sim` runs the bench through
+sign-off, `make slice-gds` and `make top-gds` build each level to GDS, and
+`make signoff` builds both from a clean checkout and runs `signoff` with
+`--record` and our own checks on every level: the floorplan and targets
+scripts (`flow/check_floorplan.py`, `flow/check_targets.py`), the scan shift
+simulation (`make scan-sim`), the four-state reset check (`make xcheck`) and
+flat timing across the hierarchy in sta (`make flat-sta`). It takes hours
+and is not part of CI.
