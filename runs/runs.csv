@@ -18,3 +18,7 @@ slice_route,mce_slice,clock tree,-1.67,-0.002,0,,,,6984 hold buffers (mostly sca
 slice_route,mce_slice,global route,-81.3,-5.05,1386,0,,,repair after global routing; gated clock branches late on global-route parasitics
 slice_route,mce_slice,detailed route,,,,,0,,55 min on 8 threads
 slice_route,mce_slice,sign-off,-144.5,-13.83,0,,0,7699,extracted; 390 setup endpoints (port inputs behind hold chains); 59 slew and 60 clock-slew pins over
+top_route,mce_top,clock tree,-131.8,-32.1,5699,,,,slices as macro sinks; register groups 200 ps apart; hold -200 ps unrepaired
+top_route,mce_top,global route,-141.1,-40.8,,2313,,,overflow in the pass-through bands (M6 1613); setup repair limited to 400 iterations
+top_route,mce_top,detailed route,,,,,11009,,capped at two iterations
+top_route,mce_top,sign-off (partial),-129.5,-37.31,1998,,11009,,extracted; hold -246.3 ps on slice result ports; 192 slew pins over

@@ -68,3 +68,79 @@ and routing goes on with the overflow after five rounds:
   M4      1043570   291151   27.90%   291
   M6      1838203   257284   14.00%  1613
   Total   9777304  1546339   15.82%  2313
+
+The step then repaired setup for 400 iterations on global-route parasitics:
+
+.. code-block:: text
+
+  [WARNING RSZ-0062] Unable to repair all setup violations.
+  worst slack max -141.11
+  worst slack min -247.65
+  tns max -40760.23
+
+Detailed routing
+----------------
+
+Detailed routing was capped at two iterations (``DETAILED_ROUTE_END_ITERATION
+= 1``), so that the top reached GDS in this pass. A first attempt with six
+iterations was stopped in its second, at 34,049 violations after the first.
+
+.. code-block:: text
+
+  [INFO DRT-0199]   Number of violations = 34049.   (iteration 0, 25 min)
+  [INFO DRT-0199]   Number of violations = 11009.   (iteration 1, 30 min)
+
+The final report then stopped at the drop analysis, because the platform
+gives M8 and M9 no resistance (PSM-0021), after it had written the final
+database, netlist and SPEF; the GDS merged with the slice's. The flow now
+sets their resistance before the final report (``flow/scripts/final_rc.tcl``),
+which has not run yet.
+
+Checks on the routed top
+------------------------
+
+There was no time for a full sign-off run of the top. A run of the layout
+and timing groups (``--only placement,macros,grid,routing,parasitics,corners,
+slack,clocks,electrical,structure``) passed placement, grid, parasitics and
+corners, and found:
+
+.. code-block:: text
+
+  setup/func/SS: -0.12949 ns, u_cordic.vector_round[2][0] to u_cordic.g_lane[2].vector_y[3][18]; 1241 of 21503 endpoints miss, by 37.31 ns in all
+  hold/func/SS: -0.24633 ns, u_slice_2/res_data[1] to u_out_buffer.g_slice[2].held[1]; 1998 of 21501 endpoints miss, by 201.3 ns in all
+  output_hold/func/SS: -0.083215 ns, u_slice_0/scan_out[1] to scan_out[1]; 3 of 690 endpoints miss
+  removal/shift/SS: -0.072992 ns, rst_core_n to u_core_reset.stage_1/RESETN; 4 of 4 endpoints miss
+  slew/func/SS: 192 pins over; worst u_passthrough.out_data[178]/D 0.4627 ns (at most 0.32)
+  lef/mce_slice: 11 differences from the LEF that the layout was made with (threshold-layer obstructions)
+  constant_output: 9 (ahb_hrdata bits); unread_input: 24 (ahb_hburst, ahb_hprot, ...)
+
+The hold misses on the slices' result ports come from two things: the top's
+tree was balanced to the views of the globally routed slice (internal clock
+273 to 494 ps), and the routed slice's views give 237 to 397 ps, so the
+slices' outputs now arrive up to 100 ps earlier than the tree allowed for.
+
+Flat timing across the hierarchy (``make flat-sta`` on the routed netlists
+of both levels, the top's and each slice's extracted SPEF) agrees with that
+run:
+
+=====  ======  ==========  ==========  ============================
+mode   corner  setup (ps)  hold (ps)   worst through a slice port
+=====  ======  ==========  ==========  ============================
+func   slow    -129.5      -254.1      setup -86.4, hold -246.1
+shift  slow    520.4       -242.0      hold -130.6
+=====  ======  ==========  ==========  ============================
+
+In shift mode sta leaves 42,683 endpoints unconstrained, because it takes the
+clock gates' arc as disabled with ``scan_en`` at 1, so that mode is not
+decided by the flat run. The fast-corner sessions had not finished when the
+work stopped.
+
+The targets script on the routed top passes the outline (475.17 x 316.78 um,
+1.5000), the plain channels (margins 7.98 and 8.02 um, row channel 11.88 um),
+the pins (1,431 on their edges and spans), the floorplan and scan checks and
+the SLVT share (18.3%), and misses the cell estimate (92,056 against 16,000).
+The scan shift simulation of the routed top was not run (the placed top
+passed in 58 minutes).
+
+The picture is ``top_route.png``: the four slices around the spine, the row
+channel and the pass-through strips at the west and east edges.

@@ -84,9 +84,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(SCRIPT_DIR)/route_layers.tcl
 # overflows after 20 rip-up rounds, falling slowly), so global routing goes
 # on with them and detailed routing is capped; the bands are open work.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 6
+export DETAILED_ROUTE_END_ITERATION = 1
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(SCRIPT_DIR)/route_repair.tcl
 export TNS_END_PERCENT = 20
 export MCE_REPAIR_ITERATIONS = 400
 export SKIP_REPORT_METRICS = 1
+
+# Finish
+export PRE_FINAL_REPORT_TCL = $(SCRIPT_DIR)/final_rc.tcl

@@ -30,11 +30,12 @@ equivalence, crossings, the layout checks, DRC, the LVS trace, power, IR
 drop and hold at every corner, and fails setup (-144.5 ps), slew and clock
 slew, and port skew on one register (run record `slice_route`).
 
-The top has been through the clock tree and global routing with the routed
-slice's GDS and views: after global routing it stands at WNS -141.1 ps
-(TNS -40.8 ns) and hold -247.7 ps at SS, on global-route parasitics (run
-record `top_route`). Its detailed routing, GDS and full sign-off run are not
-done yet.
+The top is routed with its four slices as hardened blocks and has a GDS,
+but detailed routing was stopped after two iterations with 11,009
+violations over the global-route overflow in the pass-through bands. A
+partial sign-off run on it measures setup -129.5 ps and hold -246.3 ps at
+SS, and flat timing in sta across both levels agrees (-129.5 ps, -254.1 ps).
+Its full sign-off run has not been done (run record `top_route`).
 
 The open items and their figures stand in `signoff/pending`. What still
 misses and why:
@@ -48,7 +49,13 @@ misses and why:
   repairs hold after global routing, but no level has been routed with that
   yet.
 - The top's pass-through bands in the west and east strips stay over
-  capacity in global routing (about 2,300 overflows).
+  capacity in global routing (2,313 overflows, 1,613 of them on M6), and
+  its detailed routing is not clean.
+- The top was balanced to the globally routed slice's views; the routed
+  slice's clock is up to 100 ps earlier, which is most of the hold miss on
+  the slices' result ports.
+- The scan shift simulation of the routed top and its full sign-off run
+  were not run; the placed top's chains passed.
 - The routed-slice ECO (`make slice-eco`) repairs setup to -32.9 ps on the
   extracted parasitics, but its incremental global route did not finish in
   40 minutes, so it has no database yet.
@@ -70,14 +77,14 @@ misses and why:
 | target | specification | measured | run |
 |---|---|---|---|
 | clock at SS, slice | 909 ps | routed, extracted: WNS -144.5 ps, TNS -13.8 ns, hold met (2.7 ps at FF) | `slice_route` sign-off |
-| clock at SS, top | 909 ps | after global routing: WNS -141.1 ps, TNS -40.8 ns, hold -247.7 ps (estimates) | `top_route` |
+| clock at SS, top | 909 ps | routed, extracted (partial run): setup -129.5 ps (37.3 ns), hold -246.3 ps; flat -129.5 / -254.1 ps | `top_route` |
 | angle period | at most 1,103 + 256/LANES = 1,359 | 1,294 cycles (LANES = 1) | bench `test=workload` |
 | displacement loop | at most 36 cycles | 33 cycles | bench `test=workload` |
 | slice cells | about 26,000 | 43,816 after synthesis, 58,225 routed | `slice_route` |
-| top cells | about 16,000 (limit 32,000, 1.5 times) | 70,444 after synthesis (open) | `top_place` final |
+| top cells | about 16,000 (limit 32,000, 1.5 times) | 70,444 after synthesis, 92,056 routed (open) | `top_route` |
 | slice start utilisation | 51% | 51.00% | `slice_place_5` |
-| outline | 3:2 | 475.17 x 316.78 um | `top_place` final |
-| SLVT share | at most 35% | 12.5% slice (routed), 14.8% top (placed) | `slice_route`, `top_place` |
+| outline | 3:2 | 475.17 x 316.78 um (RTL freeze) | `top_route` |
+| SLVT share | at most 35% | 12.5% slice, 18.3% top (routed) | `slice_route`, `top_route` |
 | static IR drop, slice | 1.0% | passes the sign-off's bar | `slice_route` sign-off |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `make ci` |
 | mutants caught | 26 of 30, 14 of 20 | slice 26 and 18, top 30 and 20 | `slice_route` sign-off, `make ci` |
