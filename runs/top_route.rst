@@ -113,6 +113,9 @@ corners, and found:
   slew/func/SS: 192 pins over; worst u_passthrough.out_data[178]/D 0.4627 ns (at most 0.32)
   lef/mce_slice: 11 differences from the LEF that the layout was made with (threshold-layer obstructions)
   constant_output: 9 (ahb_hrdata bits); unread_input: 24 (ahb_hburst, ahb_hprot, ...)
+  port_skew/func/SS/clk_core: 0.14273 ns (at most 0.04545), u_passthrough.out_data[377] at 0.8873, mean 0.7446; 656 of 1349 port registers over
+  slew/func/TT (clock pins): 259.07 ps (at most 60), u_correction.disp_cos[39]/CLK; 77 of 10287 pins over
+  routing: 4 of 40 items passed (router rules, mostly cut spacing in the pass-through bands)
 
 The hold misses on the slices' result ports come from two things: the top's
 tree was balanced to the views of the globally routed slice (internal clock
@@ -127,13 +130,14 @@ run:
 mode   corner  setup (ps)  hold (ps)   worst through a slice port
 =====  ======  ==========  ==========  ============================
 func   slow    -129.5      -254.1      setup -86.4, hold -246.1
+func   fast    126.8       -175.7      hold -134.6
 shift  slow    520.4       -242.0      hold -130.6
+shift  fast    715.7       -159.2      hold -101.4
 =====  ======  ==========  ==========  ============================
 
 In shift mode sta leaves 42,683 endpoints unconstrained, because it takes the
 clock gates' arc as disabled with ``scan_en`` at 1, so that mode is not
-decided by the flat run. The fast-corner sessions had not finished when the
-work stopped.
+decided by the flat run.
 
 The targets script on the routed top passes the outline (475.17 x 316.78 um,
 1.5000), the plain channels (margins 7.98 and 8.02 um, row channel 11.88 um),
