@@ -39,34 +39,35 @@ slice-floorplan:
 slice-place:
 	$(call orfs,mce_slice) place
 
-# Views of the routed slice for the top: one session a corner, with the
-# extracted parasitics and without drivers.
+# The slice is routed (variant base), repaired on its extracted parasitics
+# and routed again (variant eco). The ECO's database, GDS and views are the
+# slice's hand-off.
 SLICE_VIEWS := $(FLOW_BUILD)/mce_slice/views
 SLICE_FINAL := $(call results,mce_slice)/6_final.odb
-slice-abstract: $(SLICE_VIEWS)/mce_slice.lef
+SLICE_ECO := $(FLOW_BUILD)/mce_slice/results/asap7/mce_slice/eco
 $(SLICE_FINAL):
 	$(call orfs,mce_slice) finish
-$(SLICE_VIEWS)/mce_slice.lef: $(SLICE_FINAL) flow/scripts/abstract.tcl
+
+# Timing ECO: repair on the routed database with the extracted parasitics of
+# both corners, then the flow's routing and finishing steps on the repaired
+# placement, without their own repair.
+.PHONY: slice-eco slice-abstract
+slice-eco: $(SLICE_ECO)/6_final.odb
+$(SLICE_ECO)/6_final.odb: $(SLICE_FINAL) flow/scripts/eco.tcl
+	mkdir -p $(SLICE_ECO) $(FLOW_BUILD)/mce_slice/objects/asap7/mce_slice/eco
+	cp -r $(FLOW_BUILD)/mce_slice/objects/asap7/mce_slice/base/. $(FLOW_BUILD)/mce_slice/objects/asap7/mce_slice/eco/
+	$(call orfs,mce_slice) FLOW_VARIANT=eco ECO_DB=$(SLICE_FINAL) \
+	  ECO_SPEF=$(call results,mce_slice)/6_final.spef \
+	  RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=4_9_eco run
+	$(call orfs,mce_slice) FLOW_VARIANT=eco POST_GLOBAL_ROUTE_TCL= do-route do-finish do-gds
+
+# Views of the slice for the top: one session a corner, with the extracted
+# parasitics and without drivers.
+slice-abstract: $(SLICE_VIEWS)/mce_slice.lef
+$(SLICE_VIEWS)/mce_slice.lef: $(SLICE_ECO)/6_final.odb flow/scripts/abstract.tcl
 	mkdir -p $(SLICE_VIEWS)
 	for corner in slow typical fast; do \
 	  $(call orfs,mce_slice) CORNERS=$$corner ABSTRACT_VIEW=1 ABSTRACT_DB=$< \
-	    ABSTRACT_SPEF=$(call results,mce_slice)/6_final.spef VIEW_DIR=$(SLICE_VIEWS) \
-	    RUN_SCRIPT=$(ROOT)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
-	done
-
-# Timing ECO on the routed slice with its extracted parasitics, as the
-# flow variant eco; its final database, GDS and views are the slice's hand-off.
-SLICE_ECO := $(FLOW_BUILD)/mce_slice/results/asap7/mce_slice/eco
-.PHONY: slice-eco slice-eco-abstract
-slice-eco: $(SLICE_FINAL)
-	mkdir -p $(SLICE_ECO)
-	$(call orfs,mce_slice) FLOW_VARIANT=eco ECO_DB=$(SLICE_FINAL) \
-	  ECO_SPEF=$(call results,mce_slice)/6_final.spef \
-	  RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
-	$(call orfs,mce_slice) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
-slice-eco-abstract:
-	for corner in slow typical fast; do \
-	  $(call orfs,mce_slice) CORNERS=$$corner ABSTRACT_VIEW=1 ABSTRACT_DB=$(SLICE_ECO)/6_final.odb \
 	    ABSTRACT_SPEF=$(SLICE_ECO)/6_final.spef VIEW_DIR=$(SLICE_VIEWS) \
 	    RUN_SCRIPT=$(ROOT)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
 	done
@@ -129,9 +130,10 @@ top-early:
 TARGETS := $(ROOT)/build/targets
 TARGETS_DB ?= 6_final.odb
 .PHONY: slice-targets top-targets flat-sta
+SLICE_TARGETS_DB ?= $(SLICE_ECO)/6_final.odb
 slice-targets:
 	openroad -exit -no_init -python $(ROOT)/flow/check_targets.py mce_slice \
-	  $(call results,mce_slice)/2_floorplan.odb $(call results,mce_slice)/$(TARGETS_DB)
+	  $(call results,mce_slice)/2_floorplan.odb $(SLICE_TARGETS_DB)
 top-targets:
 	openroad -exit -no_init -python $(ROOT)/flow/check_targets.py mce_top \
 	  $(call results,mce_top)/2_floorplan.odb $(call results,mce_top)/$(TARGETS_DB)
@@ -188,7 +190,7 @@ signoff: top-gds
 	signoff run signoff/mce_top.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	for check in slice-check top-check slice-targets top-targets scan-sim xcheck flat-sta; do \
 	  $(MAKE) --no-print-directory $$check \
-	    SCAN_SLICE_NETLIST=$(call results,mce_slice)/6_final.odb \
+	    SCAN_SLICE_NETLIST=$(SLICE_ECO)/6_final.odb \
 	    SCAN_TOP_NETLIST=$(call results,mce_top)/6_final.odb || status=1; \
 	done; \
 	exit $$status

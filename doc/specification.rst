@@ -524,8 +524,38 @@ room for their hold buffers (about five an input).
 
 West and east pins lie in the north 75% of their edges, and north and south
 pins within the spine's x span, so that no pin has to move in revision 2. The
-clock tree is balanced from a trunk at the die centre, so the port registers
-on all four edges lie within 5% of the period of their mean arrival.
+pass-through pins and both register stages span the north slice row, so that
+each bit of the hop runs straight across the north slices on M6. The port
+registers on all four edges must lie within 5% of the period of their mean
+clock arrival.
+
+Clock tree
+~~~~~~~~~~
+
+Each level's tree is built by the tree builder and then corrected by three
+scripted steps of the clock tree stage:
+
+#. The SRAM clock pins leave the clock net before the tree is built and are
+   hung on the leaf net of their nearest register afterwards, because the
+   tree builder would otherwise give the macros a tree of their own with a
+   different insertion delay.
+#. Register and clock gate pins more than 16 um from their leaf driver get a
+   local buffer (BUFx4) for each group of them within 12 um. The tree
+   builder drives the sinks of small gated nets straight from H-tree leaves
+   placed from the net's bounding box, and on the first routed slice 60 such
+   pins saw up to 198 ps of slew at the typical corner against 60 ps.
+#. Clock groups are balanced. A group is the registers behind one clock gate,
+   a branch of the ungated tree, or a macro. The tree builder's delay chains
+   are removed and every group is padded with BUFx4 cells, shared where
+   groups hang below one buffer, up to the latest group's mean arrival at
+   SS. The tree builder had left the top's groups 200 ps apart and the
+   slice's gated ``u_apply`` groups 150 ps after its ungated registers.
+
+At the top a slice counts as a group whose registers lie 359 ps behind its
+clock pin, the mean late arrival at SS over the routed slice's 413 port
+registers. The slices are then the latest groups, and the top's registers
+are padded to about 680 ps, so that the registers on both sides of a
+partition port are clocked together.
 
 Power
 ~~~~~

@@ -36,7 +36,7 @@ load_ff = 5
 [[macro]]
 name = "mce_slice"
 lef = "$slice/views/mce_slice.lef"
-gds = "$slice/results/asap7/mce_slice/base/6_final.gds"
+gds = "$slice/results/asap7/mce_slice/eco/6_final.gds"
 lib = { slow = "$slice/views/mce_slice_slow.lib", typical = "$slice/views/mce_slice_typical.lib", fast = "$slice/views/mce_slice_fast.lib" }
 
 [[macro]]
@@ -76,3 +76,18 @@ scheme = "other"
 from = ["rst_core_n", "hresetn"]
 modes = ["shift"]
 reason = "scan_mode bypasses the reset synchronizers, and the tester drives the reset pins like data"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the slave treats every transfer as a single word access without protection checks, and NONSEQ and SEQ differ only in htrans[0], which it need not tell apart"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no writable register field lies above bit 15, and unlisted bits ignore writes"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hrdata[18]", "ahb_hrdata[19]", "ahb_hrdata[20]", "ahb_hrdata[21]", "ahb_hrdata[23]", "ahb_hrdata[25]", "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[31]"]
+reason = "above bit 15 only the ID register has content, a constant whose bits 18 to 21, 23, 25, 28, 29 and 31 are 0, and unlisted bits read 0"

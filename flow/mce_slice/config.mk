@@ -63,6 +63,16 @@ export PRE_CTS_TCL = $(SCRIPT_DIR)/cts_detach_srams.tcl
 export POST_CTS_TCL = $(SCRIPT_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# Register clock pins further than this from their leaf driver get a local
+# buffer (cts_far_sinks.tcl). At 20 um two pins at the slow corner still saw
+# 69 ps of slew on global-route parasitics.
+export MCE_CLOCK_REACH = 16
+export MCE_CLOCK_CLUSTER = 12
+export MCE_CLOCK_FAR_BUFFER = BUFx4_ASAP7_75t_L
+# The gated u_apply groups came out 150 ps after the ungated registers on the
+# routed slice, which was its worst setup path, so the groups are balanced
+# after the tree (cts_balance.tcl).
+export MCE_CLOCK_BALANCE = 1
 # The fakeram inputs want about 50 ps of hold, and flat timing reads a few ps
 # less than the block alone.
 export HOLD_SLACK_MARGIN = 10

@@ -31,7 +31,7 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_VIEWS)/mce_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_VIEWS)/mce_slice_fast.lib
 export LAYER_PARASITICS_FILE = $(SCRIPT_DIR)/set_rc.tcl
-export ADDITIONAL_GDS = $(PROJECT_DIR)/build/flow/mce_slice/results/asap7/mce_slice/base/6_final.gds
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/flow/mce_slice/results/asap7/mce_slice/eco/6_final.gds
 
 # Floorplan
 # Two slice rows, the row channel and 8 um margins set the height, and the
@@ -70,7 +70,17 @@ export PRE_CTS_TCL = $(SCRIPT_DIR)/cts_detach_srams.tcl
 export POST_CTS_TCL = $(SCRIPT_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export MCE_CLOCK_REACH = 16
+export MCE_CLOCK_CLUSTER = 12
+export MCE_CLOCK_FAR_BUFFER = BUFx4_ASAP7_75t_L
+# Clock groups are balanced after the tree (cts_balance.tcl). A slice's
+# registers sit behind its clock pin by the mean late arrival at SS over its
+# 413 port registers, 358.9 ps on the routed slice with its SPEF.
+export MCE_MACRO_CLOCK_LATENCY = mce_slice 359
+export MCE_CLOCK_BALANCE = 1
 export HOLD_SLACK_MARGIN = 10
+# Repair after the tree stood at -123 ps for most of an hour without a limit.
+export MCE_CTS_REPAIR_ITERATIONS = 400
 export SETUP_SLACK_MARGIN = 0
 
 # Routing
@@ -80,11 +90,9 @@ export SETUP_SLACK_MARGIN = 0
 export MCE_CLOCK_LAYERS = M4-M7
 export MCE_LAYER_ADJUSTMENT = M6 0.05 M7 0.05
 export PRE_GLOBAL_ROUTE_TCL = $(SCRIPT_DIR)/route_layers.tcl
-# The pass-through bands in the edge strips stay over capacity (about 2,400
-# overflows after 20 rip-up rounds, falling slowly), so global routing goes
-# on with them and detailed routing is capped; the bands are open work.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 1
+# Global routing goes on with any overflow that 30 rounds leave, so that
+# detailed routing can judge it.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(SCRIPT_DIR)/route_repair.tcl
 export TNS_END_PERCENT = 20

@@ -68,11 +68,10 @@ foreach name [lsort $rams] {
 # Pass-through strips
 # Stage 1 registers go next to the west pins and stage 2 next to the east
 # pins, so that both port budgets see a short hop and the hop between the
-# stages gets the whole cycle. Pins and registers sit level with the row
-# channel, so that the hop runs over the slices' facing edges and its
-# repeaters find rows in the channel and the spine rather than over a slice.
-set channel_centre [expr {$south + $slice_height + $row_channel / 2}]
-set band 40.0
+# stages gets the whole cycle. Pins and registers span the north slice row,
+# so that the hop runs straight across over the north slices on M6 with its
+# repeaters in the spine. Level with the row channel, the 513 bits had only
+# that band of M6 and overflowed at the strips.
 proc strip_region {block name x_low x_high y_low y_high} {
   set units [$block getDbUnitsPerMicron]
   set region [odb::dbRegion_create $block $name]
@@ -83,14 +82,20 @@ proc strip_region {block name x_low x_high y_low y_high} {
 }
 
 set core [$block getCoreArea]
-set band_low [expr {$channel_centre - $band}]
-set band_high [expr {$channel_centre + $band}]
-set stage_in [strip_region $block west_strip [expr {[$core xMin] / $units}] $west $band_low $band_high]
+set band_low $north
+set band_high [expr {$north + $slice_height}]
+# The registers keep to the outer part of each strip, because the legalizer
+# keeps every other cell out of a group's region, and the port buffers and
+# the later hold and repeater buffers need rows beside them. Over the whole
+# strip it pushed the port buffers up to 70 um away, into the margins.
+set register_column 4.5
+set stage_in [strip_region $block west_strip [expr {[$core xMin] / $units}] \
+                [expr {[$core xMin] / $units + $register_column}] $band_low $band_high]
 foreach cell [get_fanout -from [get_ports {pt_in_valid pt_in_data[*]}] -flat -only_cells -endpoints_only] {
   $stage_in addInst [sta::sta_to_db_inst $cell]
 }
 
-set stage_out [strip_region $block east_strip [expr {$east + $slice_width}] \
+set stage_out [strip_region $block east_strip [expr {[$core xMax] / $units - $register_column}] \
                  [expr {[$core xMax] / $units}] $band_low $band_high]
 foreach cell [get_fanin -to [get_ports {pt_out_valid pt_out_data[*]}] -flat -only_cells -startpoints_only] {
   $stage_out addInst [sta::sta_to_db_inst $cell]

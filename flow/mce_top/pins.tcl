@@ -1,8 +1,8 @@
 # Top pins by edge
 # North and south pins stay within the spine's x span, and west and east pins
 # within the north 75% of their edges, so that revision 2 moves none of them.
-# The pass-through pins sit level with the row channel, beside their strip
-# registers.
+# The pass-through pins span the north slice row, beside their strip
+# registers, so that each bit of the hop runs straight across on M6.
 
 set block [ord::get_db_block]
 set units [expr {double([$block getDbUnitsPerMicron])}]
@@ -25,6 +25,7 @@ foreach inst [$block getInsts] {
   } else {
     set spine_east [expr {min($spine_east, [$box xMin] / $units)}]
   }
+  set slice_height [expr {[[$inst getMaster] getHeight] / $units}]
   if {[$box yMax] / $units < $die_height / 2} {
     set channel_low [expr {max($channel_low, [$box yMax] / $units)}]
   } else {
@@ -33,8 +34,7 @@ foreach inst [$block getInsts] {
 }
 # Half a micron inside, so that no pin shape reaches past the slices' edges
 set spine "[expr {$spine_west + 0.5}]-[expr {$spine_east - 0.5}]"
-set channel_centre [expr {($channel_low + $channel_high) / 2}]
-set level "[expr {max($channel_centre - 32.0, 0.25 * $die_height)}]-[expr {$channel_centre + 32.0}]"
+set level "[expr {$channel_high + 2.0}]-[expr {$channel_high + $slice_height - 2.0}]"
 
 proc port_names {block patterns} {
   set names {}

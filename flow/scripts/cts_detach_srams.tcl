@@ -13,7 +13,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   set net [$pin getNet]
   set registers {}
   foreach sink [$net getITerms] {
-    if {[$sink isOutputSignal] || [[[$sink getInst] getMaster] isBlock]} continue
+    set sink_master [[$sink getInst] getMaster]
+    if {[$sink isOutputSignal] || [$sink_master isBlock]} continue
+    # A clock gate's pin is no register, and the tree hangs it on a delay chain.
+    if {[string match ICG* [$sink_master getName]]} continue
     lappend registers [list [[$sink getInst] getName] [[$sink getMTerm] getName]]
   }
   lappend ::mce_sram_clocks [list [$inst getName] [$net getName] $registers]

@@ -5,6 +5,13 @@
 # tree step is skipped because it would still see the placement budgets.
 
 source $::env(MCE_SCRIPT_DIR)/cts_attach_srams.tcl
+if {[info exists ::env(MCE_CLOCK_REACH)]} {
+  source $::env(MCE_SCRIPT_DIR)/cts_far_sinks.tcl
+  detailed_placement
+}
+if {[info exists ::env(MCE_CLOCK_BALANCE)]} {
+  source $::env(MCE_SCRIPT_DIR)/cts_balance.tcl
+}
 
 set ::clock_tree_built 1
 read_sdc $::env(MCE_SDC_FILE)
@@ -15,8 +22,8 @@ report_worst_slack -min
 
 # Where a level sets an iteration limit, setup repair stops there, because
 # paths that the tree's skew holds back take hours without converging.
-if {[info exists ::env(MCE_REPAIR_ITERATIONS)]} {
-  repair_timing_helper -max_iterations $::env(MCE_REPAIR_ITERATIONS)
+if {[info exists ::env(MCE_CTS_REPAIR_ITERATIONS)]} {
+  repair_timing_helper -max_iterations $::env(MCE_CTS_REPAIR_ITERATIONS)
 } else {
   repair_timing_helper
 }
