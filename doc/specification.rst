@@ -552,7 +552,7 @@ scripted steps of the clock tree stage:
    slice's gated ``u_apply`` groups 150 ps after its ungated registers.
 
 At the top a slice counts as a group whose registers lie 359 ps behind its
-clock pin, the mean late arrival at SS over the routed slice's 413 port
+clock pin, the mean late arrival at SS over the first routed slice's 413 port
 registers. The slices are then the latest groups, and the top's registers
 are padded to about 680 ps, so that the registers on both sides of a
 partition port are clocked together.

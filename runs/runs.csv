@@ -22,3 +22,15 @@ top_route,mce_top,clock tree,-131.8,-32.1,5699,,,,slices as macro sinks; registe
 top_route,mce_top,global route,-141.1,-40.8,,2313,,,overflow in the pass-through bands (M6 1613); setup repair limited to 400 iterations
 top_route,mce_top,detailed route,,,,,11009,,capped at two iterations
 top_route,mce_top,sign-off (partial),-129.5,-37.31,1998,,11009,,extracted; hold -246.3 ps on slice result ports; 192 slew pins over
+top_route_2,mce_top,global route,-162.1,-57.0,,657,,,first placement with the band over the north slices; no tree; port buffers pushed into the margins by the strip regions
+top_route_2,mce_top,placement,-70.3,-7.83,,,,,register regions narrowed to the outer 4.5 um of the strips; port buffers beside their pins
+top_route_2,mce_top,clock tree,-104.0,-23.1,,,,,288 far-sink buffers; groups balanced to 669-711 ps; repair limited to 400 iterations; hold -74.6 ps
+top_route_2,mce_top,global route,-139.1,-34.9,,0,,,setup repair 400 iterations on global-route parasitics; hold -132.3 ps
+top_route_2,mce_top,detailed route,,,,,1942,,stalled at the output buffer memories' pin edge; stopped in iteration 21 without a database
+slice_route_2,mce_slice,clock tree,-21.1,-0.029,,,,,r2: 54 far-sink buffers; hold +7.7 ps after repair (6815 hold buffers)
+slice_route_2,mce_slice,global route,-146.0,-7.93,,0,,,r2: setup-only repair on global-route parasitics
+slice_route_2,mce_slice,detailed route,-79.8,-2.24,,,0,,r2: extracted (flow session); hold -79.2 ps; 38 min
+slice_route_2,mce_slice,clock tree,-15.8,-0.054,,,,,r3: groups balanced (333-423 to 413-458 ps); hold +4.4 ps
+slice_route_2,mce_slice,detailed route,-113.2,-2.35,,,0,,r3: extracted (flow session); hold -112.0 ps; macro-tree nets slower than estimated
+slice_route_2,mce_slice,ECO,-93.7,-2.36,,,,,groups balanced again on extracted parasitics (525 pad cells); repair 300 iterations; hold +5.0 ps before routing again
+slice_route_2,mce_slice,sign-off,-133.2,-12.58,420,0,0,,ECO database routed again; hold -156.3 ps at SS; 188 slew pins; clock-pin slew passes; port skew 74.7 ps

@@ -142,6 +142,13 @@ namespace eval ::cts_balance {
     return $groups
   }
 
+  # In an ECO the extracted parasitics stay, and new nets go without.
+  proc refresh {} {
+    if {![info exists ::env(MCE_BALANCE_SPEF)]} {
+      estimate_parasitics -placement
+    }
+  }
+
   proc group_mean {group} {
     lassign $group kind entry name sinks latency
     return [expr {[mean [lmap sink $sinks {arrival $sink}]] + $latency}]
@@ -246,7 +253,7 @@ if {[info exists ::env(MCE_MACRO_CLOCK_LATENCY)]} {
 
 # Groups before
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+::cts_balance::refresh
 ::cts_balance::report "clk_core groups as built" \
   [::cts_balance::collect $root_net $gates $macro_latency]
 
@@ -261,7 +268,7 @@ if {[llength $chains]} {
   puts "Removing [llength $chains] delay buffers of the tree builder"
   remove_buffers {*}$chains
 }
-estimate_parasitics -placement
+::cts_balance::refresh
 ::cts_balance::report "clk_core groups without delay chains" \
   [::cts_balance::collect $root_net $gates $macro_latency]
 
@@ -294,7 +301,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   }
   puts "Leaf pass $pass: $added pad cells"
   if {!$added} break
-  estimate_parasitics -placement
+  ::cts_balance::refresh
 }
 
 # Common target
@@ -312,7 +319,7 @@ foreach group $groups {
   dict set gaps [::cts_balance::pin_name [lindex $group 1]] [expr {int(round(0.75 * $gap / $step))}]
 }
 ::cts_balance::share $root_net gaps $pad_cell
-estimate_parasitics -placement
+::cts_balance::refresh
 
 # Groups padded to the target
 # These passes use the delay measured per pad cell (about 25 ps at SS), so a
@@ -330,7 +337,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   }
   puts "Group pass $pass: $added pad cells"
   if {!$added} break
-  estimate_parasitics -placement
+  ::cts_balance::refresh
 
   set shift 0.0
   foreach entry $padded {
@@ -343,6 +350,6 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 
 # Legalize
 detailed_placement
-estimate_parasitics -placement
+::cts_balance::refresh
 ::cts_balance::report "clk_core groups after balancing" \
   [::cts_balance::collect $root_net $gates $macro_latency]

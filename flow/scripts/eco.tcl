@@ -20,8 +20,19 @@ report_worst_slack -min
 report_tns
 
 set block [ord::get_db_block]
-
 remove_fillers
+
+# Clock groups again, on the extracted parasitics
+# The long nets of the tree builder's macro tree came out up to 140 ps slower
+# than the placement estimate said, so the gated groups that hang on it were
+# late again after routing.
+if {[info exists ::env(MCE_CLOCK_BALANCE)]} {
+  set ::env(MCE_BALANCE_SPEF) 1
+  source $::env(MCE_SCRIPT_DIR)/cts_balance.tcl
+  report_worst_slack -max
+  report_worst_slack -min
+}
+
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -verbose
 repair_timing -setup -repair_tns 100 -max_iterations $::env(ECO_ITERATIONS) -verbose

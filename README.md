@@ -9,9 +9,9 @@ streams the mean out. The top holds four copies of the hardened partition
 32-bit AHB-Lite register file and the output buffer. The target is ASAP7 at
 1.1 GHz (SS, 0.63 V, 100 C), with 22 SRAM macros.
 
-![Routed slice: input buffers, accumulators and the 64x256 along the south edge, ports on the east edge](runs/slice_route.png)
+![Routed slice: input buffers, accumulators and the 64x256 along the south edge, ports on the east edge](runs/slice_route_2.png)
 
-The routed slice of run `slice_route` (ports on the east edge, facing the spine).
+The routed slice of run `slice_route_2` (ports on the east edge, facing the spine).
 
 The design is described in `doc/`: the specification (data flow, arithmetic,
 schedule, resets, floorplan and clocking), the interface (ports, registers,
@@ -24,41 +24,40 @@ die outline that it gives is 475.17 x 316.78 um (3:2). Both levels have been
 through the clock tree and routing at 1.1 GHz at the SS corner, with scan
 flops, clock gates, 5% OCV and the specified uncertainty.
 
-The slice is routed clean (no router violation) and has a GDS. Its full
-`signoff run` passes function (bench, gatesim, coverage, mutants),
+The slice's hand-off is the ECO database (flow variant `eco`): the routed
+slice repaired on its extracted parasitics, with its clock groups balanced
+again, and routed once more (run record `slice_route_2`).
+Its full `signoff run` passes function (bench, gatesim, coverage, mutants),
 equivalence, crossings, the layout checks, DRC, the LVS trace, power, IR
-drop and hold at every corner, and fails setup (-144.5 ps), slew and clock
-slew, and port skew on one register (run record `slice_route`).
+drop and now clock-pin slew, and fails setup (-133.2 ps at SS), hold
+(-156.3 ps at SS, -139.9 ps at FF), slew on 188 pins and port skew on
+`u_apply.read_buffer`. Against the first pass's database (`slice_route`:
+setup -144.5 ps, hold met, clock slew over) it gains clock slew and 11 ps of
+setup but loses hold, for the reason given below.
 
-The top is routed with its four slices as hardened blocks and has a GDS,
-but detailed routing was stopped after two iterations with 11,009
-violations over the global-route overflow in the pass-through bands. A
-partial sign-off run on it measures setup -129.5 ps and hold -246.3 ps at
-SS, and flat timing in sta across both levels agrees (-129.5 ps, -254.1 ps).
-Its full sign-off run has not been done (run record `top_route`).
+The top was taken through the floorplan again with the pass-through band
+over the north slices and its clock groups balanced, and its global routing
+has no overflow (it had 2,313). Its detailed routing stalled at about 1,950
+violations, all at the pin edge of the two output buffer memories, and was
+stopped without a database (run record `top_route_2`). The last routed top,
+with its partial sign-off figures, is that of `top_route` on the old
+floorplan.
 
 The open items and their figures stand in `signoff/pending`. What still
 misses and why:
 
-- Clock trees. On both levels the tree builder balances the large gated
-  branches coarsely against the ungated registers: the top's register
-  groups lie about 200 ps apart after the tree, which is most of its setup
-  and hold miss. Global routing also estimates the slice's gated branches up
-  to 150 ps later than extraction does; the hold repair on that estimate put
-  buffer chains on port inputs that now miss setup. The flow no longer
-  repairs hold after global routing, but no level has been routed with that
-  yet.
-- The top's pass-through bands in the west and east strips stay over
-  capacity in global routing (2,313 overflows, 1,613 of them on M6), and
-  its detailed routing is not clean.
-- The top was balanced to the globally routed slice's views; the routed
-  slice's clock is up to 100 ps earlier, which is most of the hold miss on
-  the slices' result ports.
-- The scan shift simulation of the routed top and its full sign-off run
-  were not run; the placed top's chains passed.
-- The routed-slice ECO (`make slice-eco`) repairs setup to -32.9 ps on the
-  extracted parasitics, but its incremental global route did not finish in
-  40 minutes, so it has no database yet.
+- Clock skew after routing. The tree builder hangs the clock gates on a
+  macro tree whose nets run up to 95 um, and extraction puts those nets up
+  to 140 ps slower than the placement estimate. Balancing the groups on the
+  estimate (run r3) made the routed slice worse, and the balance that the
+  ECO made on the extracted parasitics was undone when it routed again. A
+  tree whose gate feeders are buffered like its register tree, before any
+  balancing, is the next step.
+- The top's routing at the output buffer memories' pin edge, where the
+  spine's logic is packed against a 2 um halo.
+- The top's timing: after its tree and global routing it stood at -139 ps
+  setup and -132 ps hold on global-route parasitics. About 600 ps of each
+  clock path is unshared, so the 5% derates cost some 60 ps on a path.
 - The top has 70,444 cells after synthesis, over the 48,000 that the size
   check allows for the specification's planned 32,000, and the slice 43,816
   against its 26,000 estimate.
@@ -76,15 +75,15 @@ misses and why:
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock at SS, slice | 909 ps | routed, extracted: WNS -144.5 ps, TNS -13.8 ns, hold met (2.7 ps at FF) | `slice_route` sign-off |
+| clock at SS, slice | 909 ps | ECO database: setup -133.2 ps, hold -156.3 ps (first pass: setup -144.5 ps, hold met) | `slice_route_2` sign-off (`slice_route`) |
 | clock at SS, top | 909 ps | routed, extracted (partial run): setup -129.5 ps (37.3 ns), hold -246.3 ps; flat -129.5 / -254.1 ps | `top_route` |
 | angle period | at most 1,103 + 256/LANES = 1,359 | 1,294 cycles (LANES = 1) | bench `test=workload` |
 | displacement loop | at most 36 cycles | 33 cycles | bench `test=workload` |
-| slice cells | about 26,000 | 43,816 after synthesis, 58,225 routed | `slice_route` |
+| slice cells | about 26,000 | 43,816 after synthesis, 56,247 routed | `slice_route_2` |
 | top cells | about 16,000 (limit 32,000, 1.5 times) | 70,444 after synthesis, 92,056 routed (open) | `top_route` |
 | slice start utilisation | 51% | 51.00% | `slice_place_5` |
 | outline | 3:2 | 475.17 x 316.78 um (RTL freeze) | `top_route` |
-| SLVT share | at most 35% | 12.5% slice, 18.3% top (routed) | `slice_route`, `top_route` |
+| SLVT share | at most 35% | 15.2% slice, 18.3% top (routed) | `slice_route_2`, `top_route` |
 | static IR drop, slice | 1.0% | passes the sign-off's bar | `slice_route` sign-off |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `make ci` |
 | mutants caught | 26 of 30, 14 of 20 | slice 26 and 18, top 30 and 20 | `slice_route` sign-off, `make ci` |
