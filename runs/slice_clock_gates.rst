@@ -114,12 +114,51 @@ the ``scaled_sum_q`` registers, the data paths that
 The ECO stage on it (variant ``geco``) balanced the groups again on the
 extracted parasitics (-94.6 ps setup, -15.9 ps hold) and repaired to
 -62.7 ps and +5.0 ps before routing again, against -83.7 ps and +5.0 ps on
-the stock slice. Its routing did not finish before the session ended.
+the stock slice.
+
+Routed after the ECO
+--------------------
+
+The ECO's routing and finishing steps were then run to the end, on 6
+threads where the rest of the run had 8 (``make slice-do-5_2_route
+slice-do-5_3_fillcell slice-do-5_route slice-do-5_route.sdc slice-do-finish
+slice-do-gds FLOW_VARIANT=geco POST_GLOBAL_ROUTE_TCL= NUM_CORES=6``).
+Detailed routing ended with no violation after seven iterations and 68
+minutes. Sign-off's timing, clock, electrical and routing checks then ran
+on it (``signoff run --only slack,clocks,electrical,routing``, with the
+slice's configuration copied outside the repository and its ``odb`` and
+``gds`` pointed at the ``geco`` results). Against the full run of the
+hand-off slice (``eco``, stock tree):
+
+=======================  ==========================  ==========================
+sign-off item            stock tree (``eco``)        gates lifted (``geco``)
+=======================  ==========================  ==========================
+setup func/SS            -119.9 ps, 171 endpoints,   -108.0 ps, 164 endpoints,
+                         5.10 ns                     3.75 ns
+setup func/TT            -33.8 ps, 3 endpoints       -22.2 ps, 1 endpoint
+hold func/SS             -10.7 ps, 4 endpoints       -63.8 ps, 32 endpoints
+hold func/TT             -16.9 ps, 46 endpoints      -47.7 ps, 88 endpoints
+hold func/FF             -27.3 ps, 356 endpoints     -38.9 ps, 256 endpoints
+slew over 320 ps, SS     56 pins (423 ps)            139 pins (482 ps)
+port skew, SS            48.6 ps, 1 register         51.8 ps, 7 registers
+clock arrival, SS        618.4 ps                    600.3 ps
+routing                  pass                        pass
+=======================  ==========================  ==========================
+
+Routing took back most of what the ECO had gained on its estimate: setup
+went from -62.7 ps before routing to -108.0 ps at sign-off, and hold from
++5.0 to -63.8 ps. The worst setup path is the one of the stock slice
+(``u_apply.read_buffer`` to ``g_pair[0].step_word[15]``), the worst hold
+path is a scan input in the accumulate channel (``u_apply.sum_q[47]`` to
+``acc_q_low[30]/SI``), and the worst slew pins are the inputs of
+placement buffers (``place8768``, 482 ps). The lifted gates are therefore
+not taken into the committed flow as they stand: they gain 12 ps of setup
+and 1.35 ns of setup TNS, and lose on hold, slew and port skew.
 
 Not checked
 -----------
 
-The routed database has had no finished ECO and no sign-off run, so equivalence
-with the copied gate, scan, the port skew at the higher insertion delay and
-every other check are open. The committed configuration does not use these
-scripts yet, because the slice's hand-off was built without them.
+Only the four checks above ran on the ``geco`` database: function,
+equivalence with the split clock gate, scan, power, IR, DRC and LVS were
+not run on it. Why hold and slew got worse after routing was not
+analysed.

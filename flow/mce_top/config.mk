@@ -93,6 +93,9 @@ export MCE_CLOCK_FAR_BUFFER = BUFx4_ASAP7_75t_L
 # with 574 ps, the figure of an earlier one.
 export MCE_MACRO_CLOCK_LATENCY = mce_slice 618
 export MCE_CLOCK_BALANCE = 1
+# The clock network is dont_touch during repair (clock_dont_touch.tcl): setup
+# repair had swapped one branch's pad cells to SLVT and undone its balance.
+export MCE_CLOCK_DONT_TOUCH = 1
 export HOLD_SLACK_MARGIN = 10
 # Repair after the tree stood at -123 ps for most of an hour without a limit.
 export MCE_CTS_REPAIR_ITERATIONS = 400
@@ -108,9 +111,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(SCRIPT_DIR)/route_layers.tcl
 # Global routing goes on with any overflow that 30 rounds leave, so that
 # detailed routing can judge it.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
-# Detailed routing stops after 20 iterations, so that a run that does not
-# converge still writes its database for the record.
-export DETAILED_ROUTE_END_ITERATION = 20
+# Detailed routing stops after iteration 6, so that a run that does not
+# converge still writes its database for the record. In the third pass
+# iterations 0 to 2 took 28, 32 and 15 minutes and left 4,684 violations;
+# later iterations each remove a smaller share, and the record states what
+# is left.
+export DETAILED_ROUTE_END_ITERATION = 6
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(SCRIPT_DIR)/route_repair.tcl
 export TNS_END_PERCENT = 20

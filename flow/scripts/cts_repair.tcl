@@ -32,6 +32,8 @@ if {[info exists ::env(MCE_BALANCE_GLOBAL_ROUTE)]} {
 report_worst_slack -max
 report_worst_slack -min
 
+source $::env(MCE_SCRIPT_DIR)/clock_dont_touch.tcl
+
 # Where a level sets an iteration limit, setup repair stops there, because
 # paths that the tree's skew holds back take hours without converging.
 if {[info exists ::env(MCE_CTS_REPAIR_ITERATIONS)]} {

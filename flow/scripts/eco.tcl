@@ -34,6 +34,7 @@ if {[info exists ::env(MCE_CLOCK_BALANCE)]} {
 }
 
 set_dont_use $::env(DONT_USE_CELLS)
+source $::env(MCE_SCRIPT_DIR)/clock_dont_touch.tcl
 repair_design -verbose
 repair_timing -setup -repair_tns 100 -max_iterations $::env(ECO_ITERATIONS) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose

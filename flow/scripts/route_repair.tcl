@@ -7,6 +7,7 @@
 # put the slice's gated clock branches up to 150 ps late and its hold repair
 # then loaded port inputs with chains of a dozen buffers.
 
+source $::env(MCE_SCRIPT_DIR)/clock_dont_touch.tcl
 estimate_parasitics -global_routing
 repair_design -verbose
 
