@@ -96,6 +96,9 @@ export MCE_CLOCK_BALANCE = 1
 # The clock network is dont_touch during repair (clock_dont_touch.tcl): setup
 # repair had swapped one branch's pad cells to SLVT and undone its balance.
 export MCE_CLOCK_DONT_TOUCH = 1
+# The marks are taken off before detailed routing, where global_connect
+# joins the marked buffers' supplies again (clock_release.tcl).
+export PRE_DETAIL_ROUTE_TCL = $(SCRIPT_DIR)/clock_release.tcl
 export HOLD_SLACK_MARGIN = 10
 # Repair after the tree stood at -123 ps for most of an hour without a limit.
 export MCE_CTS_REPAIR_ITERATIONS = 400

@@ -41,6 +41,15 @@ if {[info exists ::env(MCE_CTS_REPAIR_ITERATIONS)]} {
 } else {
   repair_timing_helper
 }
+# With MCE_CTS_HOLD_BUFFER_PERCENT, hold gets a repair of its own after the
+# combined one, with that cap on the buffers it may add. On the top's fourth
+# pass the combined repair stopped at -173 ps hold (2,441 buffers), and a
+# hold repair alone on the same database, capped at 40%, met every hold
+# check on the placement estimate with 10,430 more.
+if {[info exists ::env(MCE_CTS_HOLD_BUFFER_PERCENT)]} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+    -max_buffer_percent $::env(MCE_CTS_HOLD_BUFFER_PERCENT) -verbose
+}
 detailed_placement
 check_placement -verbose
 global_connect
