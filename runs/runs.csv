@@ -52,5 +52,11 @@ slice_route_3,mce_slice,sign-off,-119.9,-5.10,4,0,0,7659,rebuilt: full run recor
 slice_memory_pocket,mce_slice,global route,-263.6,-17.0,,,,,dp: placement blockage behind u_acc_q; control moved east; hold -42.3 ps; no repair
 slice_memory_pocket,mce_slice,global route,-151.4,-12.6,,,,,dpc: blockage and u_apply control held above the row during global placement; hold -21.1 ps; no repair
 top_channel,mce_top,clock tree,-103.3,-38.3,,,,,committed views and latency 618 ps; groups 417-991 ps before balance; hold -233.3 ps; 89 hold buffers unplaced (DPL-0036); stopped
-slice_clock_gates,mce_slice,detailed route,-76.9,-3.13,,,0,,g: gates lifted, whole flow; extracted (flow session); hold -21.4 ps (stock base -121.2 / -91.5)
+slice_clock_gates,mce_slice,detailed route,-76.9,-3.13,,,0,,g: gates lifted; whole flow; extracted (flow session); hold -21.4 ps (stock base -121.2 / -91.5)
 slice_clock_gates,mce_slice,ECO,-62.7,,,,,,geco: groups balanced on extracted parasitics; hold +5.0 ps before routing again (stock -83.7); routing not finished
+top_route_4,mce_top,clock tree,-115.0,-9.24,,,,,base: clock buffers kept from repair; hold -172.7 ps with 2441 hold buffers (-276.6 ps with 6817 when repair had swapped one branch to SLVT)
+top_route_4,mce_top,clock tree,,,,,,,h: a hold repair of its own after the tree met hold on the estimate with 11108 more buffers; 679 found no site (DPL-0036); stopped
+top_route_4,mce_top,clock tree,,,,,,,pc: plain row channel with clock buffers kept; hold -221.8 ps at u_passthrough.stage_data[400] after 7313 buffers; stopped
+top_route_4,mce_top,global route,-291.8,-34.1,,0,,,base: overflow cleared in 24 of 30 rounds; hold -200.1 ps on the estimate
+top_route_4,mce_top,sign-off,-189.9,-22.98,2183,,173,12356,base: full run; hold -178.7 ps; 1988 router markers and all DRC in one row-channel box (pass-through repeaters); LVS 14 shorts; IR 6.73%
+slice_clock_gates,mce_slice,sign-off,-108.0,-3.75,32,,,,geco routed after its ECO (timing checks only); hold -63.8 ps; 139 slew pins; port skew 51.8 ps

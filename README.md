@@ -13,6 +13,10 @@ streams the mean out. The top holds four copies of the hardened partition
 
 The routed slice of run `slice_route_3` (ports on the east edge, facing the spine).
 
+![Routed top: four slices round the spine, the output buffer memories at its south end, the row channel between the slice rows](runs/top_route_4.png)
+
+The routed top of run `top_route_4`.
+
 The design is described in `doc/`: the specification (data flow, arithmetic,
 schedule, resets, floorplan and clocking), the interface (ports, registers,
 collisions), the verification plan and the design review.
@@ -37,18 +41,17 @@ against 45.5 ps). Against the second pass's ECO database (setup -133.2 ps
 on 358 endpoints, hold -156.3 ps) it gains on every slack figure; the cause
 that is left is the clock skew described below.
 
-The top was taken through the floorplan a third time (run record
-`top_route_3`), built on the views of the second pass's ECO slice. The
-second pass's detailed routing had stalled because the two output buffer memories stood
-flush against the south-west slice's port edge and covered 342 of its 421
-pins; they now stand in the middle of the spine. Detailed routing, limited
-to three iterations for lack of time, left 4,684 violations, most of them in
-the row channel, which the placer filled with the spine's logic. Its checks
-ran in two parts (`--only`): placement, grid, parasitics, corners, SDC,
-constraints, exceptions, structure, crossings, equivalence and the macros
-pass; setup (-942 ps at SS, one congested lane), hold (-246 ps), slew,
-routing and port skew (142.7 ps) stay open. That database was lost with
-the old machine; the top has not been routed again since.
+The top was built a fourth time from the committed flow (run record
+`top_route_4`), on the views of the hand-off slice, and taken to GDS with
+detailed routing stopped after its iteration 6. Its full `signoff run`
+with `--record` passes function, structure, crossings, equivalence, the
+macros, placement, grid, parasitics, corners, power and the constraint
+checks; open are setup (-189.9 ps at SS on 845 endpoints, against -942.4 ps
+in the third pass), hold (-178.7 ps at SS), slew on 317 pins, port skew
+(141.9 ps), routing (1,988 router markers), DRC (173 markers), the LVS
+trace (14 shorts), IR drop (6.73%), the RTL match and the top's size. All
+the routing, DRC and LVS markers lie in one box of the row channel, where
+design repair placed the pass-through hop's repeaters.
 
 The open items and their figures stand in `signoff/pending`. What still
 misses and why:
@@ -62,19 +65,26 @@ misses and why:
   line. Lifting the clock gates above the memory row took the spread at
   global route from 135 to 51 ps, and the routed slice before its ECO from
   -121.2 to -76.9 ps setup and -91.5 to -21.4 ps hold (run record
-  `slice_clock_gates`), and
-  keeping logic out of the pocket behind `u_acc_q` then took setup there
-  from -176 to -151 ps (`slice_memory_pocket`). The committed flow uses
-  neither yet.
-- The top's routing and timing: in the third pass the row channel between
-  the slice rows was filled with the spine's logic and held most of the
-  routing violations. Without rows there, global routing needed 9 rounds
-  instead of 30 (run record `top_channel`), but the pass-through's first
-  stage in the west strip is clocked 240 to 310 ps after the port
-  registers' mean, and its hold buffers then found no room (DPL-0036), so
-  the option is off. Clocking the strips with the other port registers, a
-  clock trunk down the spine and a top ECO stage on extracted parasitics
-  are the next steps.
+  `slice_clock_gates`); after its ECO and routing, though, that slice
+  read -108.0 ps setup but -63.8 ps hold, 139 slew pins and 51.8 ps of port
+  skew at sign-off, so the committed flow does not use it. Keeping logic
+  out of the pocket behind `u_acc_q` took setup at global route from -176
+  to -151 ps (`slice_memory_pocket`); it is not used either.
+- The top's routing and timing. The pass-through hop's repeaters east of
+  the spine landed in the row channel, at 68% cell density in one box,
+  and hold misses come from skew inside large clock groups on about 1 ns of
+  insertion: the ungated branch alone spans 982 to 1,231 ps, and a hold
+  repair of its own could not place its 11,108 buffers (`top_route_4`).
+  Timing repair had also swapped clock buffers to SLVT and undone one
+  branch's balance; the top's clock buffers are now kept from repair
+  (`flow/scripts/clock_dont_touch.tcl`), except 414 behind arrayed clock
+  gates, whose names the script does not find. Without rows in the row
+  channel global routing clears in 9 rounds (`top_channel`), but the
+  pass-through's first stage then misses hold by 222 ps and its buffers
+  find no room, so that option is off. Next: the hop's repeaters out of
+  the channel, a top clock with small group spread and less insertion, a
+  top ECO stage on extracted parasitics, and flip-flop names kept in
+  synthesis for the RTL match.
 - The top has 70,444 cells after synthesis, over the 48,000 that the size
   check allows for the specification's planned 32,000, and the slice 43,816
   against its 26,000 estimate.
@@ -93,19 +103,20 @@ misses and why:
 | target | specification | measured | run |
 |---|---|---|---|
 | clock at SS, slice | 909 ps | ECO database: setup -119.9 ps, hold -10.7 ps (second pass: -133.2 / -156.3 ps) | `slice_route_3` sign-off (`slice_route_2`) |
-| clock at SS, top | 909 ps | routed with violations, extracted (two partial runs): setup -942.4 ps (45.3 ns), hold -246.3 ps; through slice ports (flat) -11.7 / -29.9 ps | `top_route_3` |
+| clock at SS, top | 909 ps | routed with violations, extracted: setup -189.9 ps (22.98 ns), hold -178.7 ps; through slice ports (flat) -41.3 / -22.9 ps | `top_route_4` sign-off, `make flat-sta` |
 | angle period | at most 1,103 + 256/LANES = 1,359 | 1,294 cycles (LANES = 1) | bench `test=workload` |
 | displacement loop | at most 36 cycles | 33 cycles | bench `test=workload` |
 | slice cells | about 26,000 | 43,816 after synthesis, 57,357 routed | `slice_route_3` |
-| top cells | about 16,000 (limit 32,000, 1.5 times) | 70,444 after synthesis, 92,419 routed (open) | `top_route_3` |
+| top cells | about 16,000 (limit 32,000, 1.5 times) | 70,444 after synthesis, 91,586 routed (open) | `top_route_4` |
 | slice start utilisation | 51% | 51.00% | `slice_place_5` |
-| outline | 3:2 | 475.17 x 316.78 um (RTL freeze) | `top_route_3` |
-| SLVT share | at most 35% | 15.2% slice, 15.9% top (routed) | `slice_route_3`, `top_route_3` |
+| outline | 3:2 | 475.17 x 316.78 um (RTL freeze) | `top_route_4` |
+| SLVT share | at most 35% | 15.2% slice, 16.4% top (routed) | `slice_route_3`, `top_route_4` |
 | static IR drop, slice | 1.0% | passes the sign-off's bar | `slice_route_3` sign-off |
-| static IR drop, top | 2.0% | 6.69% VDD, 6.74% VSS (open) | `top_route_3` |
+| static IR drop, top | 2.0% | 6.73% VDD, 6.77% VSS (open) | `top_route_4` sign-off |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `make ci` |
 | mutants caught | 26 of 30, 14 of 20 | slice 26 and 18, top 30 and 20 | `slice_route_3` sign-off, `make ci` |
 | DRC, LVS trace, slice | sign-off | pass | `slice_route_3` sign-off |
+| DRC, LVS trace, top | sign-off | 173 DRC markers, 14 shorts in the trace (open) | `top_route_4` sign-off |
 
 The figures come from the run records in `runs/` at the commit that added
 them; `runs/runs.csv` lists every run and `runs/signoff.csv` the figures of
