@@ -13,8 +13,9 @@ Placement
 ---------
 
 Global placement took 411 s, and the placement repair met setup with ideal
-clocks (+0.01 ps at SS; 564 s and -2.6 ps for the plain channel below). Counted on the placed database by the cell's centre (the same
-zones as in ``top_channel``):
+clocks (+0.01 ps at SS; 564 s and -2.6 ps for the plain channel below).
+Counted on the placed database by the cell's centre (the same zones as in
+``top_channel``):
 
 ==================  =======  ========
 zone                cells    um2
@@ -37,16 +38,16 @@ on the placement estimate at SS, against a target of 995.3 ps (the
 south-west slice's pin plus its 618 ps). Before repair the tree gave
 -214.3 ps setup and -198.7 ps hold.
 
-The first build then stopped with -141.2 ps setup and -276.6 ps hold after
-the repair (6,817 hold buffers), and the worst hold paths ran from
+The first build's repair ended at -141.2 ps setup and -276.6 ps hold
+(6,817 hold buffers), and the worst hold paths ran from
 ``u_bf_input.g_entry[1].held`` to the scan inputs of ``u_bf_input.in_beat``.
 Reading the clock paths of that database at SS:
 
 .. code-block:: text
 
-  launch  u_bf_input.g_entry[1].held[79]/CLK   778.0 ps  through clkbuf_0_clk_core and
-                                                          20 pad cells, all BUFx*_ASAP7_75t_SL
-  capture u_bf_input.in_beat[38]/CLK           1132.3 ps  BUFx*_ASAP7_75t_L throughout
+  launch  u_bf_input.g_entry[1].held[79]/CLK   778.0 ps  through clkbuf_0_clk_core, clkbuf_1_1_0
+                                                          and 20 pad cells, all BUFx*_ASAP7_75t_SL
+  capture u_bf_input.in_beat[38]/CLK           1132.3 ps  tree buffers and pads all BUFx*_ASAP7_75t_L
 
 The tree is built of LVT buffers only (``CTS_BUF_LIST``, and the balance's
 BUFx4 pad cells). Counted on that database, setup repair had swapped 25 pad
@@ -84,23 +85,23 @@ groups, not within the balance's reach:
 
   u_bf_input.in_beat[38]/SI   hold -172.7 ps at SS, -141.7 ps at FF; setup +774.6 ps
   launch  g_entry[1].held[79]/CLK  881.8 ps (gated group, early side)
-  capture in_beat[38]/CLK         1132.2 ps (behind seven span repeaters and a
-                                             far-sink chain: clkrep33612 ... clkrep33570)
+  capture in_beat[38]/CLK         1132.2 ps (behind six span repeaters and a long-wire
+                                             buffer, clkrep33612 to clkrep33570)
 
 The balance equalises the mean of each group (65 groups), but the ungated
 branch ``clkbuf_2_1_0_clk_core_regs`` alone spans 981.9 to 1,230.5 ps
 over its 475 registers, and ``in_beat`` sits at its late end, fed over the
-slice columns. Input ports add to it: the port budget's reference
-register and the capturing register share only the root, so sta removes no
-reconvergence pessimism there, and the ±5% derate on about 1 ns of
-insertion opens about 100 ps between the early and the late clock (the
+slice columns. Input ports add to it: on a path from an input port sta
+removed no reconvergence pessimism (0.0 ps in the report), and the 5%
+early and late derates on about 1 ns of insertion open about 100 ps
+between the early and the late clock (the
 reference pin of ``bf_data[79]`` at 885.6 ps early and 1,002.7 ps late).
 
 A hold repair of its own after the combined one (variant ``h``,
 ``MCE_CTS_HOLD_BUFFER_PERCENT = 40``, now an option in ``cts_repair.tcl``)
 met every hold check on the placement estimate, with 11,108 more buffers,
-but 679 of them found no legal site (``DPL-0036``, mostly around
-``u_bf_input``) and the stage stopped. Hold at the top is therefore a clock
+but 679 of them found no legal site (``DPL-0036``) and the stage
+stopped. Hold at the top is therefore a clock
 problem: registers that exchange data must sit in groups with a small
 spread, and the insertion delay, which the slices' 618 ps set, must come
 down.
@@ -114,7 +115,7 @@ built alongside, with the clock buffers kept. Placement repair ended at
 ``top_channel``. Repair after the tree still stalled on hold at the
 pass-through's first stage (-221.8 ps at ``u_passthrough.stage_data[400]/D``,
 7,313 hold buffers, hold TNS -101.2 ns), so the swapped buffers were not
-that problem's cause, and the run was stopped before its legalisation. The
+that problem's cause, and the run was stopped while its legalisation ran. The
 option stays off.
 
 Global routing
@@ -145,7 +146,7 @@ Detailed routing ran its seven iterations (0 to 6) in 129 minutes on 8
 threads and stopped with violations left:
 
 =========  ==========  =====================
-iteration  violations  third pass (iteration)
+iteration  violations  third pass
 =========  ==========  =====================
 0          33,537      33,730
 1          7,148       5,917
@@ -161,9 +162,10 @@ and y 155 to 162 um, over the east slice column (the router's report,
 ``5_route_drc.rpt``): 896 end-of-line keep-outs, 570 shorts, 202
 end-of-line spacings, 166 metal spacings and 147 cut spacings, 832 of
 them on M2. In a box of 19 x 11 um round it the routed database holds
-1,052 cells with 141.5 um2 of area (68% of the box), and 81 of its buffers
-are repeaters of the pass-through's hop (``u_passthrough.stage_data`` to
-``out_data``), among them 77 BUFx16f from the design repair. The hop runs
+1,052 cells with 141.5 um2 of area (68% of the box), among them 114
+long-wire and 165 placement buffers of the design repair (77 cells are
+BUFx16f), and 81 of its buffers lie on the pass-through's hop
+(``u_passthrough.stage_data`` to ``out_data``). The hop runs
 from the west strip to the east strip over the north slices, and its
 repeaters east of the spine can only go into rows, which over the east
 column are the row channel and the north margin: the repair put them in
