@@ -90,7 +90,7 @@ groups, not within the balance's reach:
 
 The balance equalises the mean of each group (65 groups), but the ungated
 branch ``clkbuf_2_1_0_clk_core_regs`` alone spans 981.9 to 1,230.5 ps
-over its 475 registers, and ``in_beat`` sits at its late end, fed over the
+over its 475 registers, and ``in_beat`` sits late in it (1,132 ps), fed over the
 slice columns. Input ports add to it: on a path from an input port sta
 removed no reconvergence pessimism (0.0 ps in the report), and the 5%
 early and late derates on about 1 ns of insertion open about 100 ps
@@ -179,7 +179,11 @@ and ``signoff run signoff/mce_top.toml -j 12 --record`` ran on it whole, in
 38 minutes, with DRC the longest check (2,295 s). Its verdict was FAIL for one
 reason only: the pending row for the record item, written while the top
 had only partial runs, had nothing left to fail (``record``: "remove the
-row"). The row was removed.
+row"). The row was removed, and a second whole run was started on the
+same database; when this record was written it had finished 27 checks
+with the same verdicts, and the same figures on the items compared (setup,
+hold, slew, port skew, LVS, IR), and its DRC had read 200 of 308 windows,
+so it is not recorded.
 
 Passed: lock, design, bench, coverage (100% of lines and branches),
 mutants, gatesim, structure, crossings, equiv, macros, placement, grid,
@@ -286,9 +290,11 @@ parasitics, none with a load. The four sessions also printed 12,220
 warnings about a net named ``NULL`` from the script's first line; they were
 not traced.
 
-The scan shift simulation of the routed top (``make scan-sim-top``) was
-started alongside the sign-off run and had not finished when this record
-was written.
+The scan shift simulation of the routed top (``make scan-sim-top``, on the
+final database with the hand-off slice's, in Icarus) shifted through all
+12 chains, the eight that pass through the slices (3,109 flops each) and
+the top's four (3,365, 3,365, 3,363 and 180), with no wrong bit: SCAN
+PASS, in 4,891 s.
 
 Next steps
 ----------

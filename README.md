@@ -49,7 +49,10 @@ macros, placement, grid, parasitics, corners, power and the constraint
 checks; open are setup (-189.9 ps at SS on 845 endpoints, against -942.4 ps
 in the third pass), hold (-178.7 ps at SS), slew on 317 pins, port skew
 (141.9 ps), routing (1,988 router markers), DRC (173 markers), the LVS
-trace (14 shorts), IR drop (6.73%), the RTL match and the top's size. All
+trace (14 shorts), IR drop (6.73%), the RTL match and the top's size. The
+run's verdict was FAIL on one more item, a pending row for the record that
+had nothing left to fail; the row is removed. The scan shift simulation of
+the routed top passes on all 12 chains. All
 the routing, DRC and LVS markers lie in one box of the row channel, where
 design repair placed the pass-through hop's repeaters.
 
