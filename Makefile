@@ -116,26 +116,34 @@ top-route:
 	$(call orfs,mce_top) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Timing ECO on the routed top, with its extracted parasitics: repair, then
-# only the nets whose pins changed are routed again (eco_routed.tcl), and
-# the flow's fill and finishing steps run on the result (variant eco). It is
-# a stage of its own, not yet part of the hand-off (runs/top_route_5.rst).
+# every signal wire goes and the flow's global and detailed routing route the
+# repaired placement again without their own repair, as in the slice's ECO
+# (eco_routed.tcl with ECO_REROUTE=all), and the flow's fill and finishing
+# steps run on the result (variant eco). ECO_REROUTE=changed routes only the
+# nets whose pins changed; it did not finish at the top (runs/top_route_5.rst).
 TOP_FINAL := $(call results,mce_top)/6_final.odb
 TOP_ECO := $(FLOW_BUILD)/mce_top/results/asap7/mce_top/eco
-TOP_ECO_ARGS = ECO_ITERATIONS=200 ECO_HOLD_MARGIN=5 ECO_HOLD_BUFFER_PERCENT=15 \
-	ECO_HOLD_CELLS="HB1xp67 HB2xp67 HB3xp67 HB4xp67" ECO_CONGESTION_ITERATIONS=5 \
-	ECO_ROUTE_END_ITERATION=6
+TOP_ECO_ROUTE_CORES ?= 12
+# The combine unit's smoothing select launches the worst setup paths of the
+# fifth pass (-123.9 ps, to u_combine.low_q[62]) from a clock 92 ps later
+# than theirs; it is clocked 90 ps earlier (runs/top_eco.rst).
+TOP_ECO_ARGS = ECO_REROUTE=all ECO_ITERATIONS=1000 ECO_HOLD_MARGIN=5 ECO_HOLD_BUFFER_PERCENT=15 \
+	ECO_HOLD_CELLS="HB1xp67 HB2xp67 HB3xp67 HB4xp67" ECO_HOLD_PIN_ROUNDS=4 \
+	ECO_EARLY_CLOCKS="u_combine.smooth_q?_DFF_P_ 90"
 .PHONY: top-eco
 top-eco: $(TOP_ECO)/6_final.odb
 $(TOP_ECO)/6_final.odb: $(TOP_FINAL) flow/scripts/eco_routed.tcl
-	rm -rf $(TOP_ECO) $(FLOW_BUILD)/mce_top/objects/asap7/mce_top/eco
+	rm -rf $(TOP_ECO) $(FLOW_BUILD)/mce_top/objects/asap7/mce_top/eco $(FLOW_BUILD)/mce_top/logs/asap7/mce_top/eco
 	mkdir -p $(TOP_ECO) $(FLOW_BUILD)/mce_top/objects/asap7/mce_top/eco
 	cp -r $(FLOW_BUILD)/mce_top/objects/asap7/mce_top/base/. $(FLOW_BUILD)/mce_top/objects/asap7/mce_top/eco/
 	cp $(call results,mce_top)/*.sdc $(call results,mce_top)/clock_period.txt $(TOP_ECO)/
 	$(call orfs,mce_top) FLOW_VARIANT=eco ECO_DB=$(TOP_FINAL) \
-	  ECO_GUIDES=$(call results,mce_top)/route.guide \
 	  ECO_SPEF=$(call results,mce_top)/6_final.spef $(TOP_ECO_ARGS) \
-	  RUN_SCRIPT=$(ROOT)/flow/scripts/eco_routed.tcl RUN_LOG_NAME_STEM=5_9_eco run
-	$(call orfs,mce_top) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	  RUN_SCRIPT=$(ROOT)/flow/scripts/eco_routed.tcl RUN_LOG_NAME_STEM=4_9_eco run
+	$(call orfs,mce_top) FLOW_VARIANT=eco NUM_CORES=$(TOP_ECO_ROUTE_CORES) MCE_SKIP_ROUTE_REPAIR=1 \
+	  RUN_SCRIPT=$(ROOT)/flow/scripts/global_route_congested.tcl RUN_LOG_NAME_STEM=5_1_grt run
+	$(call orfs,mce_top) FLOW_VARIANT=eco NUM_CORES=$(TOP_ECO_ROUTE_CORES) \
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 top-check:
 	openroad -exit -no_init -python $(ROOT)/flow/check_floorplan.py mce_top \

@@ -137,10 +137,9 @@ by a ``--only rtl`` run first, 272 s) and the LVS trace (shown by a
 ``--only lvs,routing`` run alongside a first whole run, which was stopped
 for it). The whole run's verdict was FAIL on one such row, DRC's, which
 had nothing left to fail either; it is removed, and a second whole run
-was started. When this record was written that run had finished 24
-checks, with the same verdicts and the same figures on the items read
-(setup, hold, slew, port skew, routing, the LVS trace), and DRC was still
-running, so ``runs/signoff.csv`` holds the first run's figures. Passed: lock, design, bench, coverage, mutants, gatesim,
+(``-j 8``, 60 minutes, DRC 3,575 s) gave SIGNOFF OPEN: 22 checks passed,
+open size, routing, ir, slack, clocks, electrical and levels, with the same
+figures as the first run (``runs/signoff.csv`` holds them). Passed: lock, design, bench, coverage, mutants, gatesim,
 structure, crossings, equiv, rtl (687 outputs, all registers and 970 slice
 inputs proved), macros, placement, grid, parasitics, corners, power
 (211.3 mW), the LVS trace, DRC, SDC, constraints, exceptions and goals.

@@ -1,22 +1,32 @@
-# Timing ECO on a routed database that keeps its routing
+# Timing ECO on a routed database
 #
-# The slice's ECO (eco.tcl) routes the whole block again after its repair,
-# which at the top costs another two hours of detailed routing. Here the
-# repair runs on the extracted parasitics of the routed database, and only
-# the nets whose pins changed are routed again: every net of a cell that
-# was added, resized or moved, and every net whose pins are not the ones it
-# had. Global routing runs incrementally for those nets, and detailed
-# routing then routes them and mends what it finds in their reach.
+# The repair runs on the extracted parasitics of the routed database. Two
+# ways to route the result (ECO_REROUTE):
+#  - changed (the default): only the nets whose pins changed are routed
+#    again: every net of a cell that was added, resized or moved, and every
+#    net whose pins are not the ones it had. Global routing runs
+#    incrementally for those nets, and detailed routing then routes them and
+#    mends what it finds in their reach. On the fourth-pass top the
+#    incremental global route of 12,443 such nets had not finished after 30
+#    minutes, so this way has no routed result at the top.
+#  - all: as the slice's ECO (eco.tcl), every signal wire goes and the
+#    script writes the repaired placement as the variant's 4_cts.odb, from
+#    which the flow's routing steps route the whole level again without
+#    their own repair.
 #
 # Inputs: ECO_DB (a routed database, fillers in), ECO_GUIDES (the global
-# routes that it was detail-routed from), ECO_SPEF (its extracted
-# parasitics, read for every corner), ECO_ITERATIONS (setup repair's limit),
-# ECO_HOLD_MARGIN (ps), ECO_HOLD_BUFFER_PERCENT (hold repair's cap),
-# ECO_HOLD_CELLS (delay cells that hold repair may use although the flow's
-# list bars them), ECO_CONGESTION_ITERATIONS (global routing's rounds),
-# ECO_ROUTE_END_ITERATION (detailed routing's last).
-# Output: 5_2_route.odb and 5_1_grt.sdc of the running flow variant, for
-# the flow's fill and finishing steps.
+# routes that it was detail-routed from; changed only), ECO_SPEF (its
+# extracted parasitics, read for every corner), ECO_ITERATIONS (setup
+# repair's limit), ECO_HOLD_MARGIN (ps), ECO_HOLD_BUFFER_PERCENT (hold
+# repair's cap), ECO_HOLD_CELLS (delay cells that hold repair may use
+# although the flow's list bars them), ECO_HOLD_PIN_ROUNDS (rounds of delay
+# cells on the input pins that hold repair leaves), ECO_EARLY_CLOCKS
+# (registers to clock earlier, with the ps), ECO_CONGESTION_ITERATIONS (global
+# routing's rounds; changed only), ECO_ROUTE_END_ITERATION (detailed
+# routing's last; changed only).
+# Output: with changed, 5_2_route.odb and 5_1_grt.sdc of the running flow
+# variant, for the flow's fill and finishing steps; with all, 4_cts.odb and
+# 4_cts.sdc, for its routing steps.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -64,13 +74,73 @@ foreach net [$block getNets] {
   set pins_before([$net getName]) [eco_net_pins $net]
 }
 
+# Useful skew: a register whose own clock comes late against the capture
+# clocks of its paths (ECO_EARLY_CLOCKS: pairs of instance and ps) is hung
+# higher up its clock path, through buffers only, on the net whose late
+# arrival lies nearest to its own less that amount. Hold repair below then
+# mends the paths into it and its short paths out.
+proc eco_pin_arrival {inst iterm} {
+  return [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+}
+foreach {name advance} [env_var_or_empty ECO_EARLY_CLOCKS] {
+  # A name or a pattern that matches one instance ('?' for the '$' that
+  # synthesis puts in register names, which make would expand)
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set matches [lsearch -all -inline -glob [lmap i [$block getInsts] {$i getName}] $name]
+    if {[llength $matches] != 1} {
+      error "ECO_EARLY_CLOCKS: $name matches [llength $matches] instances"
+    }
+    set name [lindex $matches 0]
+    set inst [$block findInst $name]
+  }
+  set clock_iterm [$inst findITerm CLK]
+  set here [eco_pin_arrival $inst $clock_iterm]
+  set target [expr {$here - $advance}]
+  set net [$clock_iterm getNet]
+  set from [$net getName]
+  set best "NULL"
+  set best_arrival $here
+  for {set level 0} {$level < 16} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set driver_inst [$driver getInst]
+    if {![string match BUF* [[$driver_inst getMaster] getName]]} break
+    set input "NULL"
+    foreach iterm [$driver_inst getITerms] {
+      if {[$iterm isInputSignal]} { set input $iterm }
+    }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+    set arrival [eco_pin_arrival $driver_inst $input]
+    if {abs($arrival - $target) < abs($best_arrival - $target)} {
+      set best $net
+      set best_arrival $arrival
+    }
+  }
+  if {$best eq "NULL"} {
+    error "ECO_EARLY_CLOCKS: no earlier clock net for $name"
+  }
+  $clock_iterm disconnect
+  $clock_iterm connect $best
+  puts [format "ECO: clock of %s from %s (%.1f ps) to %s (%.1f ps at its buffer input)" \
+    $name $from $here [$best getName] $best_arrival]
+}
+if {[llength [env_var_or_empty ECO_EARLY_CLOCKS]]} {
+  report_worst_slack -max
+  report_worst_slack -min
+}
+
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(MCE_SCRIPT_DIR)/clock_dont_touch.tcl
-# The global routes come from the flow's guides: without them the
-# incremental global route of the fourth-pass top, after 902 new buffers,
-# ran single-threaded for over 25 minutes before it was stopped.
-read_guides $::env(ECO_GUIDES)
-global_route -start_incremental
+set reroute_all [expr {[env_var_or_empty ECO_REROUTE] eq "all"}]
+if {!$reroute_all} {
+  # The global routes come from the flow's guides: without them the
+  # incremental global route of the fourth-pass top, after 902 new buffers,
+  # ran single-threaded for over 25 minutes before it was stopped.
+  read_guides $::env(ECO_GUIDES)
+  global_route -start_incremental
+}
 repair_design -verbose
 repair_timing -setup -repair_tns 100 -max_iterations $::env(ECO_ITERATIONS) -verbose
 # Hold repair with the flow's cells alone put 10,045 buffers of BUFx2 size
@@ -89,6 +159,67 @@ if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
     error $message
   }
   puts "ECO: hold repair stopped at its cap of $::env(ECO_HOLD_BUFFER_PERCENT)% more cells"
+}
+# Endpoints that hold repair leaves (RSZ-0064) get delay cells on their own
+# input pin, one a round, while their setup slack pays for the cell at the
+# slow corner: on the fourth-pass top the repair stopped at -60.6 ps on a
+# pass-through input whose setup slack was over 200 ps. The cells' fast-
+# corner delays at a light load (ps, from the kit's RVT Liberty) pick the
+# cell; the slow corner's are about twice those.
+if {[env_var_or_empty ECO_HOLD_PIN_ROUNDS] ne "" && [info exists ::env(ECO_HOLD_CELLS)]} {
+  set hold_cells {HB4xp67 36 HB3xp67 28 HB2xp67 20 HB1xp67 13}
+  set micron [$block getDbUnitsPerMicron]
+  for {set round 1} {$round <= $::env(ECO_HOLD_PIN_ROUNDS)} {incr round} {
+    # The paths go first: a pin's setup slack is a new search, which frees
+    # them.
+    set found {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 100000 \
+                    -endpoint_path_count 1 -slack_max [expr {-0.5}]] {
+      lappend found [list [get_property $path endpoint] [get_property $path slack]]
+    }
+    set wanted {}
+    foreach item $found {
+      lassign $item pin hold
+      if {[get_property $pin is_port]} continue
+      lappend wanted [list $pin $hold [get_property $pin slack_max]]
+    }
+    set added 0
+    set skipped 0
+    foreach item $wanted {
+      lassign $item pin hold setup
+      set need [expr {-$hold + $::env(ECO_HOLD_MARGIN)}]
+      set chosen ""
+      foreach {cell delay} $hold_cells {
+        if {$delay > $need + 10 && $cell ne "HB1xp67"} continue
+        if {$setup - 2.2 * $delay > 10} {
+          set chosen $cell
+          break
+        }
+      }
+      if {$chosen eq ""} {
+        if {$skipped < 20} {
+          puts [format "ECO: no room in setup at %s (hold %.1f ps, setup %.1f ps)" [get_full_name $pin] $hold $setup]
+        }
+        incr skipped
+        continue
+      }
+      # Pin objects, since the names hold brackets that patterns would read
+      set iterm [sta::sta_to_db_pin $pin]
+      lassign [$iterm getAvgXY] found x y
+      set location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
+      if {[catch {insert_buffer -buffer_cell ${chosen}_ASAP7_75t_R \
+                    -net [get_nets -of_objects $pin] -load_pins $pin \
+                    -location $location -buffer_name ecohold -net_name ecohold_net} message]} {
+        puts "ECO: no delay cell at [get_full_name $pin]: $message"
+        incr skipped
+        continue
+      }
+      incr added
+    }
+    puts "ECO hold round $round: [llength $wanted] endpoints under 0, $added delay cells, $skipped without room in setup"
+    report_worst_slack -min
+    if {!$added} break
+  }
 }
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -109,57 +240,87 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-
-# Nets to route again
-set changed_cells 0
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists cell_before($name)] && $cell_before($name) == [eco_cell_state $inst]} {
-    continue
-  }
-  incr changed_cells
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net != "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      set touched_net([$net getName]) 1
-    }
-  }
-}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  if {![info exists pins_before($name)] || $pins_before($name) != [eco_net_pins $net]} {
-    set touched_net($name) 1
-  }
-}
-set rerouted 0
-foreach name [array names touched_net] {
-  set net [$block findNet $name]
-  if {$net == "NULL"} continue
-  if {[$net getWire] != "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr rerouted
-}
-puts "ECO: $changed_cells cells added, resized or moved; [array size touched_net] nets to route again"
-
-source $::env(MCE_SCRIPT_DIR)/clock_release.tcl
-# Few congestion rounds: the nets that changed are few, and detailed routing
-# mends what is left.
-global_route -end_incremental -allow_congestion \
-  -congestion_iterations $::env(ECO_CONGESTION_ITERATIONS)
-set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-  -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
-global_connect
-
-write_db $::env(RESULTS_DIR)/5_2_route.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_1_grt.sdc
-
-# Timing on the placement estimate for the rerouted nets is not sign-off's;
-# the record reads sign-off's run on the finished database.
-estimate_parasitics -placement
-puts "ECO end (placement estimate on the new nets):"
+puts "ECO after repair (extracted parasitics; new nets without wires):"
 report_worst_slack -max
 report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1
+report_check_types -max_slew -violators -format end -digits 1 > $::env(REPORTS_DIR)/eco_slew_after.rpt
+
+if {$reroute_all} {
+  set changed_cells 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists cell_before($name)] || $cell_before($name) != [eco_cell_state $inst]} {
+      incr changed_cells
+    }
+  }
+  set stripped 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr stripped
+    }
+  }
+  puts "ECO: $changed_cells cells added, resized or moved; wires of $stripped nets removed"
+  source $::env(MCE_SCRIPT_DIR)/clock_release.tcl
+  write_db $::env(RESULTS_DIR)/4_cts.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/4_cts.sdc
+} else {
+
+  # Nets to route again
+  set changed_cells 0
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists cell_before($name)] && $cell_before($name) == [eco_cell_state $inst]} {
+      continue
+    }
+    incr changed_cells
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        set touched_net([$net getName]) 1
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {![info exists pins_before($name)] || $pins_before($name) != [eco_net_pins $net]} {
+      set touched_net($name) 1
+    }
+  }
+  set rerouted 0
+  foreach name [array names touched_net] {
+    set net [$block findNet $name]
+    if {$net == "NULL"} continue
+    if {[$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+  }
+  puts "ECO: $changed_cells cells added, resized or moved; [array size touched_net] nets to route again"
+
+  source $::env(MCE_SCRIPT_DIR)/clock_release.tcl
+  # Few congestion rounds: the nets that changed are few, and detailed routing
+  # mends what is left.
+  global_route -end_incremental -allow_congestion \
+    -congestion_iterations $::env(ECO_CONGESTION_ITERATIONS)
+  set_thread_count $::env(NUM_CORES)
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+    -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
+  global_connect
+
+  write_db $::env(RESULTS_DIR)/5_2_route.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/5_1_grt.sdc
+
+  # Timing on the placement estimate for the rerouted nets is not sign-off's;
+  # the record reads sign-off's run on the finished database.
+  estimate_parasitics -placement
+  puts "ECO end (placement estimate on the new nets):"
+  report_worst_slack -max
+  report_worst_slack -min
+}

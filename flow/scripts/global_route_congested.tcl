@@ -15,7 +15,16 @@ pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
   {*}$::env(GLOBAL_ROUTE_ARGS)
 set_propagated_clock [all_clocks]
-source $::env(MCE_SCRIPT_DIR)/route_repair.tcl
+# After the ECO (MCE_SKIP_ROUTE_REPAIR), the placement was repaired on
+# extracted parasitics already, and this step only routes it.
+if {![info exists ::env(MCE_SKIP_ROUTE_REPAIR)]} {
+  source $::env(MCE_SCRIPT_DIR)/route_repair.tcl
+} else {
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
 
 write_guides $::env(RESULTS_DIR)/route.guide
 write_db $::env(RESULTS_DIR)/5_1_grt.odb
