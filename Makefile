@@ -145,6 +145,15 @@ $(TOP_ECO)/6_final.odb: $(TOP_FINAL) flow/scripts/eco_routed.tcl
 	$(call orfs,mce_top) FLOW_VARIANT=eco NUM_CORES=$(TOP_ECO_ROUTE_CORES) \
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
+# Diagnosis: the share of the clock paths' derate in the top's worst slacks
+# (report_clock_derate.tcl), on the final database of TOP_REPORT_DIR
+TOP_REPORT_DIR ?= $(call results,mce_top)
+.PHONY: top-clock-derate
+top-clock-derate:
+	$(call orfs,mce_top) NUM_CORES=2 REPORT_DB=$(TOP_REPORT_DIR)/6_final.odb \
+	  REPORT_SPEF=$(TOP_REPORT_DIR)/6_final.spef \
+	  RUN_SCRIPT=$(ROOT)/flow/scripts/report_clock_derate.tcl RUN_LOG_NAME_STEM=clock_derate run
+
 top-check:
 	openroad -exit -no_init -python $(ROOT)/flow/check_floorplan.py mce_top \
 	  $(call results,mce_top)/2_floorplan.odb $(call results,mce_top)/3_place.odb

@@ -65,6 +65,6 @@ top_route_5,mce_top,placement,-10.45,-0.01,,,,,271 crossing nets kept; 836 repea
 top_route_5,mce_top,clock tree,-82.7,-7.56,,,,,48 groups balanced to 947.5-988.5 ps; hold -137.8 ps with 1604 buffers
 top_route_5,mce_top,global route,-265.1,-22.2,,0,,,overflow cleared in 18 of 30 rounds; hold -149.6 ps; a first route with the crossing nets kept read -182.3 ps (428 ps of wire on M2)
 top_route_5,mce_top,detailed route,,,,,1,,converged from 29210 to 1 violation in 78.5 min on 12 threads
-top_route_5,mce_top,sign-off,-123.9,-13.28,2138,,0,11983,full run; hold -156.4 ps; port skew 106.4 ps; slew 136 pins; LVS trace and DRC pass; IR 6.66%; FAIL only on the stale DRC row
+top_route_5,mce_top,sign-off,-123.9,-13.28,2138,,0,11983,full run; hold -156.4 ps; port skew 106.4 ps; slew 136 pins; LVS trace and DRC pass; IR 6.66%; first run FAIL only on the stale DRC row, second run OPEN with the same figures
 top_route_5,mce_top,eco trial,-103.4,,,,,,on the fourth-pass database: hold -60.6 ps with 902 delay-cell buffers; incremental global route unfinished after 30 min
 top_route_5,mce_top,ir trial,,,,,,,fourth-pass copy with M6-M9 straps widened: 4.31% VDD and 4.50% VSS (as built 6.73%)

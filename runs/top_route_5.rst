@@ -264,7 +264,7 @@ the likely cause; those paths were not read one by one.
 
 The scan shift simulation of the routed top (``make scan-sim-top``, Icarus,
 12 chains: eight of 3,109 flops through the slices, then 3,349, 3,349,
-3,347 and 180 flops in the top) was started when
-the GDS was written and was still running when this record was written,
-after 110 minutes (the fourth pass's took 82 minutes and passed on all 12
-chains); it has no result for this pass.
+3,347 and 180 flops in the top) passed: every bit out of every chain was
+right (3,173 bits out of each chain through a slice, 3,413, 3,413, 3,411
+and 244 out of the top's), in 6,021 s, run after the stop that landed
+this pass (the fourth pass's took 82 minutes and passed too).
