@@ -132,6 +132,8 @@ TOP_ECO_ARGS = ECO_REROUTE=all ECO_ITERATIONS=1000 ECO_HOLD_MARGIN=5 ECO_HOLD_BU
 	ECO_EARLY_CLOCKS="u_combine.smooth_q?_DFF_P_ 90"
 .PHONY: top-eco
 top-eco: $(TOP_ECO)/6_final.odb
+$(TOP_FINAL):
+	$(MAKE) --no-print-directory top-gds
 $(TOP_ECO)/6_final.odb: $(TOP_FINAL) flow/scripts/eco_routed.tcl
 	rm -rf $(TOP_ECO) $(FLOW_BUILD)/mce_top/objects/asap7/mce_top/eco $(FLOW_BUILD)/mce_top/logs/asap7/mce_top/eco
 	mkdir -p $(TOP_ECO) $(FLOW_BUILD)/mce_top/objects/asap7/mce_top/eco
@@ -172,7 +174,7 @@ SLICE_TARGETS_DB ?= $(SLICE_ECO)/6_final.odb
 slice-targets:
 	openroad -exit -no_init -python $(ROOT)/flow/check_targets.py mce_slice \
 	  $(call results,mce_slice)/2_floorplan.odb $(SLICE_TARGETS_DB)
-TOP_TARGETS_DB ?= $(call results,mce_top)/6_final.odb
+TOP_TARGETS_DB ?= $(TOP_ECO)/6_final.odb
 top-targets:
 	openroad -exit -no_init -python $(ROOT)/flow/check_targets.py mce_top \
 	  $(call results,mce_top)/2_floorplan.odb $(TOP_TARGETS_DB)
@@ -223,14 +225,14 @@ top-gds: slice-gds
 	$(MAKE) --no-print-directory top-route
 	$(call orfs,mce_top) do-finish do-gds
 
-signoff: top-gds
+signoff: top-gds top-eco
 	status=0; \
 	signoff run signoff/mce_slice.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	signoff run signoff/mce_top.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	for check in slice-check top-check slice-targets top-targets scan-sim xcheck flat-sta; do \
 	  $(MAKE) --no-print-directory $$check \
 	    SCAN_SLICE_NETLIST=$(SLICE_ECO)/6_final.odb \
-	    SCAN_TOP_NETLIST=$(call results,mce_top)/6_final.odb || status=1; \
+	    SCAN_TOP_NETLIST=$(TOP_ECO)/6_final.odb || status=1; \
 	done; \
 	exit $$status
 
