@@ -68,3 +68,7 @@ top_route_5,mce_top,detailed route,,,,,1,,converged from 29210 to 1 violation in
 top_route_5,mce_top,sign-off,-123.9,-13.28,2138,,0,11983,full run; hold -156.4 ps; port skew 106.4 ps; slew 136 pins; LVS trace and DRC pass; IR 6.66%; first run FAIL only on the stale DRC row, second run OPEN with the same figures
 top_route_5,mce_top,eco trial,-103.4,,,,,,on the fourth-pass database: hold -60.6 ps with 902 delay-cell buffers; incremental global route unfinished after 30 min
 top_route_5,mce_top,ir trial,,,,,,,fourth-pass copy with M6-M9 straps widened: 4.31% VDD and 4.50% VSS (as built 6.73%)
+top_eco,mce_top,eco estimate,-23.0,-0.18,,,,,fifth-pass database repaired on its extraction; smooth_q clocked 90 ps earlier; hold -18.0 ps at the ECO's estimate (new nets without wires)
+top_eco,mce_top,global route,-178.7,-49.68,,0,,,whole top routed again after the ECO; hold -13.6 ps at the global-route estimate
+top_eco,mce_top,sign-off,-162.6,-39.54,22,,0,12488,full run OPEN; hold -4.1 ps SS, -9.2 ps FF; port skew 98.7 ps; slew 110 pins; two router markers; LVS trace and DRC pass; IR 6.68%
+top_eco,mce_top,clock derate,-42.9,-1.77,,,,,fifth-pass database with the clock paths' derate set to 1.0 (as constrained -123.9 ps); diagnosis only

@@ -13,9 +13,9 @@ streams the mean out. The top holds four copies of the hardened partition
 
 The routed slice of run `slice_route_3` (ports on the east edge, facing the spine).
 
-![Routed top: four slices round the spine, the output buffer memories at its south end, the row channel between the slice rows](runs/top_route_5.png)
+![Routed top: four slices round the spine, the output buffer memories at its south end, the row channel between the slice rows](runs/top_eco.png)
 
-The routed top of run `top_route_5`.
+The routed top of run `top_eco` (the fifth pass repaired on its extraction and routed again).
 
 The design is described in `doc/`: the specification (data flow, arithmetic,
 schedule, resets, floorplan and clocking), the interface (ports, registers,
@@ -42,21 +42,25 @@ on 358 endpoints, hold -156.3 ps) it gains on every slack figure; the cause
 that is left is the clock skew described below.
 
 The top was built a fifth time from the committed flow (run record
-`top_route_5`), from synthesis on, on the views of the hand-off slice.
-Register arrays now keep their RTL names in synthesis, nets that cross a
-slice are kept from placement repair until global routing, the repeaters
-still left over a slice are spread out before legalization, and all clock
-buffers are kept from timing repair. Detailed routing
-converged to one violation (an M4 spacing at an output-buffer memory's
-edge), against 1,981 in the fourth pass. Its full `signoff run` with
-`--record` passes function (bench, gatesim, coverage, mutants),
-structure, crossings, equivalence, the RTL match, the macros, placement,
-grid, parasitics, corners, power, the LVS trace and the constraint checks;
-open are setup (-123.9 ps at SS on 607 endpoints, against -189.9 ps; TT
-now passes), hold (-156.4 ps at SS, -132.1 ps at FF), removal in shift,
-slew on 136 pins (317), port skew (106.4 ps, 141.9), routing (the one
-violation), DRC, IR drop (6.66%) and the top's size. The fourth pass's
-database is kept as variant `base4` for comparison.
+`top_route_5`), from synthesis on, on the views of the hand-off slice, and
+then repaired on its own extraction and routed again from global routing
+on (run record `top_eco`, `make top-eco`, flow variant `eco`): the
+combine unit's smoothing select clocked 90 ps earlier, setup and hold
+repair with the kit's delay cells allowed for hold, delay cells on the
+input pins that hold repair left, and the whole top routed again (two
+router markers left). The ECO database is the top's hand-off. Its full
+`signoff run` with `--record` passes function (bench, gatesim, coverage,
+mutants), structure, crossings, equivalence, the RTL match, the macros,
+placement, grid, parasitics, corners, power, the LVS trace, DRC and the
+constraint checks; open are setup (-162.6 ps at SS on 766 endpoints;
+the fifth pass -123.9 ps on 607), hold (-4.1 ps at SS, -9.2 ps at FF on
+22 endpoints; the fifth pass -156.4 and -132.1 ps on thousands), removal
+in shift, slew on 110 pins (136), port skew (98.7 ps, 106.4), routing
+(two markers), IR drop (6.68%) and the top's size. Of the fifth pass's
+-123.9 ps of setup, 81 ps are the 5% derate on clock paths that the
+launch and capture registers do not share (`make top-clock-derate`): the
+top's insertion is about 950 ps, since every register group is padded up
+to the slices' own 618 ps behind their pins.
 
 The open items and their figures stand in `signoff/pending`. What still
 misses and why:
@@ -75,16 +79,18 @@ misses and why:
   skew at sign-off, so the committed flow does not use it. Keeping logic
   out of the pocket behind `u_acc_q` took setup at global route from -176
   to -151 ps (`slice_memory_pocket`); it is not used either.
-- The top's timing. Hold misses come from skew inside large clock groups
-  on about 1 ns of insertion and from the port registers' spread (106 ps
-  at SS), worst at the pass-through's first stage behind `pt_in_data`.
-  The hop's paths still run through buffers that the timing-driven global
-  placement put in the row channel, and the worst slew pins (up to 912 ps)
-  lie on them: the hop's cells need places on the bits' straight line. A
-  timing ECO on the routed top (`make top-eco`) mended setup to -103.4 ps
-  and hold to -60.6 ps on the fourth pass's database, but its incremental
-  global route did not finish, so it is not yet used (`top_route_5`).
-- The top's IR drop, 6.66%: with M6 to M9 straps widened on a copy it
+- The top's timing. The clock tree's insertion (about 950 ps) is shared
+  little between register groups, so the derate on the unshared part
+  costs setup and hold about 80 ps each (`top_eco`). The pass-through's
+  and beamformer input's first-stage registers are clocked about 100 ps
+  after the port registers' mean (the port skew), so their input paths
+  cannot meet hold at FF and setup at SS with delay cells alone: the ECO's
+  hold cells there now miss setup by up to 122.6 ps. The combine unit's
+  low half misses by 162.6 ps from its input registers. The hop's slew
+  pins (up to 527 ps) lie on buffers that global placement put in the row
+  channel. The cure is a tree with a long common trunk and the port
+  registers at their mean, then the ECO again.
+- The top's IR drop, 6.68%: with M6 to M9 straps widened on a copy it
   read 4.31%, so the vias down to the slices' pins need sizing too.
 - The top has 70,929 cells after synthesis, over the 48,000 that the size
   check allows for the specification's planned 32,000, and the slice 43,816
@@ -104,20 +110,20 @@ misses and why:
 | target | specification | measured | run |
 |---|---|---|---|
 | clock at SS, slice | 909 ps | ECO database: setup -119.9 ps, hold -10.7 ps (second pass: -133.2 / -156.3 ps) | `slice_route_3` sign-off (`slice_route_2`) |
-| clock at SS, top | 909 ps | routed, extracted: setup -123.9 ps (13.28 ns), hold -156.4 ps (fourth pass: -189.9 / -178.7 ps) | `top_route_5` sign-off (`top_route_4`) |
+| clock at SS, top | 909 ps | ECO database: setup -162.6 ps (39.54 ns), hold -4.1 ps, FF -9.2 ps (fifth pass: -123.9 / -156.4 ps) | `top_eco` sign-off (`top_route_5`) |
 | angle period | at most 1,103 + 256/LANES = 1,359 | 1,294 cycles (LANES = 1) | bench `test=workload` |
 | displacement loop | at most 36 cycles | 33 cycles | bench `test=workload` |
 | slice cells | about 26,000 | 43,816 after synthesis, 57,357 routed | `slice_route_3` |
-| top cells | about 16,000 (limit 32,000, 1.5 times) | 70,929 after synthesis, 89,561 routed (open) | `top_route_5` |
+| top cells | about 16,000 (limit 32,000, 1.5 times) | 70,929 after synthesis, 94,468 routed (open) | `top_eco` |
 | slice start utilisation | 51% | 51.00% | `slice_place_5` |
 | outline | 3:2 | 475.17 x 316.78 um (RTL freeze) | `top_route_5` |
-| SLVT share | at most 35% | 15.2% slice, 18.0% top (routed) | `slice_route_3`, `top_route_5` |
+| SLVT share | at most 35% | 15.2% slice, 17.7% top (routed) | `slice_route_3`, `top_eco` |
 | static IR drop, slice | 1.0% | passes the sign-off's bar | `slice_route_3` sign-off |
-| static IR drop, top | 2.0% | 6.66% VDD, 6.73% VSS (open) | `top_route_5` sign-off |
+| static IR drop, top | 2.0% | 6.68% VDD, 6.73% VSS (open) | `top_eco` sign-off |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `make ci` |
 | mutants caught | 26 of 30, 14 of 20 | slice 26 and 18, top 30 and 20 | `slice_route_3` sign-off, `make ci` |
 | DRC, LVS trace, slice | sign-off | pass | `slice_route_3` sign-off |
-| DRC, LVS trace, top | sign-off | pass; one router marker left (open under routing) | `top_route_5` sign-off |
+| DRC, LVS trace, top | sign-off | pass; two router markers left (open under routing) | `top_eco` sign-off |
 
 The figures come from the run records in `runs/` at the commit that added
 them; `runs/runs.csv` lists every run and `runs/signoff.csv` the figures of
@@ -163,6 +169,8 @@ scripts (`flow/check_floorplan.py`, `flow/check_targets.py`), the scan shift
 simulation (`make scan-sim`), the four-state reset check (`make xcheck`) and
 flat timing across the hierarchy in sta (`make flat-sta`). It takes hours
 and is not part of CI. `make top-eco` repairs the routed top on its
-extracted parasitics and routes the changed nets again
-(`flow/scripts/eco_routed.tcl`); its routing step has not yet finished on
-the top (run record `top_route_5`), so it is not part of `make signoff`.
+extracted parasitics and routes the whole top again
+(`flow/scripts/eco_routed.tcl`, run record `top_eco`); `make signoff` runs
+it after the routed base, and its database is the top's hand-off.
+`make top-clock-derate` reports the share of the clock paths' derate in a
+routed level's worst slacks.
