@@ -266,5 +266,5 @@ The scan shift simulation of the routed top (``make scan-sim-top``, Icarus,
 12 chains: eight of 3,109 flops through the slices, then 3,349, 3,349,
 3,347 and 180 flops in the top) passed: every bit out of every chain was
 right (3,173 bits out of each chain through a slice, 3,413, 3,413, 3,411
-and 244 out of the top's), in 6,021 s, run after the stop that landed
-this pass (the fourth pass's took 82 minutes and passed too).
+and 244 out of the top's), in 6,021 s, finished after this record was
+first written (the fourth pass's took 82 minutes and passed too).
