@@ -221,9 +221,10 @@ Scan shift
 ----------
 
 ``make scan-sim-top`` on the ECO database (Icarus, the same 12 chains as
-the fifth pass) was started when its database was written; when this
-record was written it had run for 113 minutes without a result (the fifth
-pass's took 100 minutes and passed on all 12 chains).
+the fifth pass: eight of 3,109 flops through the slices, then 3,349, 3,349,
+3,347 and 180 flops in the top) passed: no bit out of any chain was wrong,
+in 8,319 s (run beside the routing checks and sign-off, so slower than the
+fifth pass's 6,021 s).
 
 What comes next
 ---------------
