@@ -223,8 +223,7 @@ Scan shift
 ``make scan-sim-top`` on the ECO database (Icarus, the same 12 chains as
 the fifth pass: eight of 3,109 flops through the slices, then 3,349, 3,349,
 3,347 and 180 flops in the top) passed: no bit out of any chain was wrong,
-in 8,319 s (run beside the routing checks and sign-off, so slower than the
-fifth pass's 6,021 s).
+in 8,319 s, alongside the sign-off run (the fifth pass's took 6,021 s).
 
 What comes next
 ---------------
