@@ -107,6 +107,14 @@ export MCE_CLOCK_FAR_BUFFER = BUFx4_ASAP7_75t_L
 # 618 ps on the slice's present ECO database. The third-pass top was built
 # with 574 ps, the figure of an earlier one.
 export MCE_MACRO_CLOCK_LATENCY = mce_slice 618
+# The slices stay off the tree builder's trees and hang on a branch of their
+# own from the clock root; the level's registers and clock gates sit behind
+# one trunk buffer, and nine tenths of the padding up to the slices' arrival
+# go ahead of it, shared by all of them (cts_detach_blocks.tcl,
+# cts_attach_blocks.tcl). On the fifth pass each group had its own 600 ps
+# pad chain, and the derate on those unshared paths cost 81 ps of setup.
+export MCE_EARLY_BLOCKS = mce_slice
+export MCE_CLOCK_SHARE = 0.9
 export MCE_CLOCK_BALANCE = 1
 # The clock network is dont_touch during repair (clock_dont_touch.tcl): setup
 # repair had swapped one branch's pad cells to SLVT and undone its balance.

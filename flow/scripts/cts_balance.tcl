@@ -331,11 +331,15 @@ puts [format "Target mean arrival %.1f ps" $target]
 # Shared padding
 # Where several groups hang below one buffer, the delay that they all need
 # goes ahead of that buffer, so paths between them keep a common clock path
-# and its pessimism credit. This pass fills three quarters of each gap.
+# and its pessimism credit. This pass fills a share of each gap
+# (MCE_CLOCK_SHARE, three quarters unless the level sets it), and the group
+# passes below pad the rest.
+set share 0.75
+if {[info exists ::env(MCE_CLOCK_SHARE)]} { set share $::env(MCE_CLOCK_SHARE) }
 set gaps {}
 foreach group $groups {
   set gap [expr {$target - [::cts_balance::group_mean $group]}]
-  dict set gaps [::cts_balance::pin_name [lindex $group 1]] [expr {int(round(0.75 * $gap / $step))}]
+  dict set gaps [::cts_balance::pin_name [lindex $group 1]] [expr {int(round($share * $gap / $step))}]
 }
 ::cts_balance::share $root_net gaps $pad_cell
 ::cts_balance::refresh

@@ -23,3 +23,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   $pin disconnect
 }
 puts "Detached [llength $::mce_sram_clocks] SRAM clock pins"
+
+if {[info exists ::env(MCE_EARLY_BLOCKS)]} {
+  source $::env(MCE_SCRIPT_DIR)/cts_detach_blocks.tcl
+}

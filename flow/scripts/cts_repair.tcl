@@ -5,6 +5,9 @@
 # tree step is skipped because it would still see the placement budgets.
 
 source $::env(MCE_SCRIPT_DIR)/cts_attach_srams.tcl
+if {[info exists ::env(MCE_EARLY_BLOCKS)]} {
+  source $::env(MCE_SCRIPT_DIR)/cts_attach_blocks.tcl
+}
 if {[info exists ::env(MCE_CLOCK_SPAN)]} {
   source $::env(MCE_SCRIPT_DIR)/cts_long_wires.tcl
 }

@@ -21,9 +21,11 @@
 # repair's cap), ECO_HOLD_CELLS (delay cells that hold repair may use
 # although the flow's list bars them), ECO_HOLD_PIN_ROUNDS (rounds of delay
 # cells on the input pins that hold repair leaves), ECO_EARLY_CLOCKS
-# (registers to clock earlier, with the ps), ECO_CONGESTION_ITERATIONS (global
-# routing's rounds; changed only), ECO_ROUTE_END_ITERATION (detailed
-# routing's last; changed only).
+# (registers to clock earlier, with the ps), ECO_PORT_SKEW (the largest
+# distance in ps of a port register's clock from their mean,
+# eco_port_skew.tcl), ECO_CONGESTION_ITERATIONS (global routing's rounds;
+# changed only), ECO_ROUTE_END_ITERATION (detailed routing's last; changed
+# only).
 # Output: with changed, 5_2_route.odb and 5_1_grt.sdc of the running flow
 # variant, for the flow's fill and finishing steps; with all, 4_cts.odb and
 # 4_cts.sdc, for its routing steps.
@@ -129,6 +131,10 @@ foreach {name advance} [env_var_or_empty ECO_EARLY_CLOCKS] {
 if {[llength [env_var_or_empty ECO_EARLY_CLOCKS]]} {
   report_worst_slack -max
   report_worst_slack -min
+}
+
+if {[env_var_or_empty ECO_PORT_SKEW] ne ""} {
+  source $::env(MCE_SCRIPT_DIR)/eco_port_skew.tcl
 }
 
 set_dont_use $::env(DONT_USE_CELLS)
