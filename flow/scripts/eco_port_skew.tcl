@@ -4,7 +4,8 @@
 # their mean arrival. A clk_core port register more than ECO_PORT_SKEW ps
 # later than the mean is hung higher up its own clock path, through buffers
 # only, on the net whose late arrival lies nearest to the mean, and one that
-# much earlier gets pad cells ahead of its clock pin. Where most registers of
+# much earlier gets pad cells ahead of its clock pin. A net qualifies only
+# with a pin within MCE_CLOCK_REACH um of the moved pin. Where most registers of
 # a leaf net are off to the same side, the leaf's buffer is moved or padded
 # for all of them. Sourced by eco_routed.tcl, which defines eco_pin_arrival.
 
@@ -14,7 +15,22 @@ proc eco_clock_input {inst} {
   }
   return "NULL"
 }
-proc eco_earlier_net {iterm inst target} {
+# Nearest pin of a net to a point, as {distance iterm}, in dbu
+proc eco_nearest_pin {net x y} {
+  set best {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {![llength $best] || $distance < [lindex $best 0]} { set best [list $distance $iterm] }
+  }
+  return $best
+}
+# A candidate net is judged by the arrival at its pin nearest the moved pin,
+# which must lie within reach: on the first sixth-pass ECO, a register hung
+# on a long net by the arrival at that net's far end read 119 ps of wire at
+# global route.
+proc eco_earlier_net {iterm inst target reach} {
+  lassign [$iterm getAvgXY] found x y
   set net [$iterm getNet]
   set best "NULL"
   set best_arrival [eco_pin_arrival $inst $iterm]
@@ -26,7 +42,9 @@ proc eco_earlier_net {iterm inst target} {
     set input [eco_clock_input $driver_inst]
     if {$input eq "NULL"} break
     set net [$input getNet]
-    set arrival [eco_pin_arrival $driver_inst $input]
+    lassign [eco_nearest_pin $net $x $y] distance nearest
+    if {$distance > $reach} continue
+    set arrival [eco_pin_arrival [$nearest getInst] $nearest]
     if {abs($arrival - $target) < abs($best_arrival - $target)} {
       set best $net
       set best_arrival $arrival
@@ -35,9 +53,10 @@ proc eco_earlier_net {iterm inst target} {
   return [list $best $best_arrival]
 }
 set limit $::env(ECO_PORT_SKEW)
+set micron [$block getDbUnitsPerMicron]
+set reach [expr {$::env(MCE_CLOCK_REACH) * $micron}]
 set pad_cell BUFx4_ASAP7_75t_L
 set pad_delay 25.0
-set micron [$block getDbUnitsPerMicron]
 set data_in {}
 foreach port [all_inputs] {
   if {[get_full_name $port] in {clk_core hclk rst_core_n hresetn}} continue
@@ -91,6 +110,7 @@ foreach iterm $clock_pins arrival $arrivals {
 }
 set moved 0
 set padded 0
+set joined {}
 dict for {net_name items} $off {
   set net [$block findNet $net_name]
   # A leaf net that also drives buffers, gates or macros keeps its driver
@@ -125,12 +145,16 @@ dict for {net_name items} $off {
     set targets [lrange $targets 1 end]
     lassign $target iterm inst gap
     if {$gap > 0} {
-      lassign [eco_earlier_net $iterm $inst [expr {[eco_pin_arrival $inst $iterm] - $gap}]] best arrival
+      lassign [eco_earlier_net $iterm $inst [expr {[eco_pin_arrival $inst $iterm] - $gap}] $reach] best arrival
       if {$best eq "NULL" && $inst eq $driver} {
         set targets $singles
         continue
       }
       if {$best eq "NULL"} continue
+      # Two more loads a net at most, so that a move does not slow the
+      # nets that it joins: without the cap, 108 registers went onto one.
+      if {[dict exists $joined [$best getName]] && [dict get $joined [$best getName]] >= 2} continue
+      dict incr joined [$best getName]
       $iterm disconnect
       $iterm connect $best
       incr moved
@@ -154,6 +178,65 @@ set arrivals [lmap iterm $clock_pins {eco_pin_arrival [$iterm getInst] $iterm}]
 set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
 puts [format "ECO: port registers now at mean %.1f ps, %.1f to %.1f ps (new wires not extracted)" \
   $mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+
+# Late registers that could not move set the window
+# Every port register more than twice the limit below the latest gets pad
+# cells towards the window's middle, a whole leaf at once where the leaf
+# holds registers only, without passing the latest.
+proc eco_pad_pin {iterm count cell} {
+  lassign [$iterm getAvgXY] found x y
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  set location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -buffer_cell $cell -net [get_nets [[$iterm getNet] getName]] \
+      -load_pins $pin -location $location -buffer_name ecoclkpad -net_name ecoclkpad_net
+  }
+}
+set latest [tcl::mathfunc::max {*}$arrivals]
+set floor [expr {$latest - 2 * $limit}]
+set middle [expr {$latest - $limit}]
+set low {}
+foreach iterm $clock_pins arrival $arrivals {
+  if {$arrival < $floor} { dict lappend low [[$iterm getNet] getName] [list $iterm $arrival] }
+}
+set raised 0
+dict for {net_name items} $low {
+  set net [$block findNet $net_name]
+  set sinks 0
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    incr sinks
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [regexp {^(BUF|INV|ICG)} [$master getName]]} { set leaf 0 }
+  }
+  set driver [[$net getFirstOutput] getInst]
+  set times [lmap item $items {lindex $item 1}]
+  if {$leaf && [llength $items] == $sinks && [string match BUF* [[$driver getMaster] getName]]} {
+    set mean_here [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
+    set count [expr {int(round(($middle - $mean_here) / $pad_delay))}]
+    set room [expr {int(($latest - [tcl::mathfunc::max {*}$times]) / $pad_delay)}]
+    set count [expr {min($count, $room)}]
+    if {$count > 0} {
+      eco_pad_pin [eco_clock_input $driver] $count $pad_cell
+      incr raised $count
+    }
+    continue
+  }
+  foreach item $items {
+    lassign $item iterm arrival
+    set count [expr {int(round(($middle - $arrival) / $pad_delay))}]
+    if {$count > 0} {
+      eco_pad_pin $iterm $count $pad_cell
+      incr raised $count
+    }
+  }
+}
+set arrivals [lmap iterm $clock_pins {eco_pin_arrival [$iterm getInst] $iterm}]
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+puts [format "ECO: %d pad cells up to the window %.1f to %.1f ps; port registers at mean %.1f ps, %.1f to %.1f ps" \
+  $raised $floor $latest $mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 foreach item [lrange [lsort -real -decreasing -index 1 [lmap iterm $clock_pins arrival $arrivals {list $iterm $arrival}]] 0 9] {
   lassign $item iterm arrival
   puts [format "ECO: late port register %s at %.1f ps on %s" [[$iterm getInst] getName] $arrival [[$iterm getNet] getName]]
