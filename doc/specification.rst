@@ -575,6 +575,16 @@ to match, so that the registers on both sides of a partition port are
 clocked together. The balance is made at SS; at FF the slice's latency is
 about 60% of that, and the ports' hold at FF then rests on the margin.
 
+The slices' clock pins leave the net before the top's tree is built, like
+the SRAMs', and afterwards hang on the first buffered clock net below the
+``clk_core`` port, each with a repeater of its own. Everything else that
+the tree builder hung on that net moves behind one trunk buffer, so that
+the padding which every register and clock gate of the top needs goes
+ahead of the trunk, where they all share it. The shared pass there fills
+nine tenths of each gap. Only what the groups do not have in common is
+padded group by group, because the 5% derate on clock paths that launch
+and capture do not share is lost to setup and hold alike.
+
 Power
 ~~~~~
 

@@ -65,10 +65,17 @@ top_route_5,mce_top,placement,-10.45,-0.01,,,,,271 crossing nets kept; 836 repea
 top_route_5,mce_top,clock tree,-82.7,-7.56,,,,,48 groups balanced to 947.5-988.5 ps; hold -137.8 ps with 1604 buffers
 top_route_5,mce_top,global route,-265.1,-22.2,,0,,,overflow cleared in 18 of 30 rounds; hold -149.6 ps; a first route with the crossing nets kept read -182.3 ps (428 ps of wire on M2)
 top_route_5,mce_top,detailed route,,,,,1,,converged from 29210 to 1 violation in 78.5 min on 12 threads
-top_route_5,mce_top,sign-off,-123.9,-13.28,2138,,0,11983,full run; hold -156.4 ps; port skew 106.4 ps; slew 136 pins; LVS trace and DRC pass; IR 6.66%; first run FAIL only on the stale DRC row, second run OPEN with the same figures
+top_route_5,mce_top,sign-off,-123.9,-13.28,2138,,0,11983,full run; hold -156.4 ps; port skew 106.4 ps; slew 136 pins; LVS trace and DRC pass; IR 6.66%; first run FAIL only on the stale DRC row; second run OPEN with the same figures
 top_route_5,mce_top,eco trial,-103.4,,,,,,on the fourth-pass database: hold -60.6 ps with 902 delay-cell buffers; incremental global route unfinished after 30 min
 top_route_5,mce_top,ir trial,,,,,,,fourth-pass copy with M6-M9 straps widened: 4.31% VDD and 4.50% VSS (as built 6.73%)
 top_eco,mce_top,eco estimate,-23.0,-0.18,,,,,fifth-pass database repaired on its extraction; smooth_q clocked 90 ps earlier; hold -18.0 ps at the ECO's estimate (new nets without wires)
 top_eco,mce_top,global route,-178.7,-49.68,,0,,,whole top routed again after the ECO; hold -13.6 ps at the global-route estimate
-top_eco,mce_top,sign-off,-162.6,-39.54,22,,0,12488,full run OPEN; hold -4.1 ps SS, -9.2 ps FF; port skew 98.7 ps; slew 110 pins; two router markers; LVS trace and DRC pass; IR 6.68%
+top_eco,mce_top,sign-off,-162.6,-39.54,22,,0,12488,full run OPEN; hold -4.1 ps SS; -9.2 ps FF; port skew 98.7 ps; slew 110 pins; two router markers; LVS trace and DRC pass; IR 6.68%
 top_eco,mce_top,clock derate,-42.9,-1.77,,,,,fifth-pass database with the clock paths' derate set to 1.0 (as constrained -123.9 ps); diagnosis only
+top_route_6,mce_top,clock tree,-63.0,-3.94,,,,,fifth-pass placement; slices on a clock branch of their own and one shared trunk; target 824.4 ps (952.3); hold -101.4 ps at the placement estimate
+top_route_6,mce_top,global route,-119.7,-14.37,,0,,,estimate after repair; hold -131.8 ps
+top_route_6,mce_top,detailed route,,,,,1,,converged in 81.8 min on 11 threads; the M4 spacing at the output buffer memory's edge
+top_route_6,mce_top,sign-off partial,-118.7,-6.73,1954,,,,--only slack clocks electrical; hold -125.5 ps SS and -117.6 ps FF; port skew 96.4 ps; slew 121 pins
+top_route_6,mce_top,clock derate,-60.7,-1.33,,,,,clock paths' derate set to 1.0 (as constrained -118.7 ps); hold -74.0 ps; diagnosis only
+top_route_6,mce_top,eco estimate,-62.3,-0.41,,,,,first port-skew step (247 clock pins moved); hold +2.9 ps at the ECO's estimate
+top_route_6,mce_top,eco global route,-158.1,-29.81,,0,,,first port-skew step; hold -156.2 ps from moved clock pins on far-off nets; stopped in detailed routing

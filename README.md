@@ -62,6 +62,18 @@ launch and capture registers do not share (`make top-clock-derate`): the
 top's insertion is about 950 ps, since every register group is padded up
 to the slices' own 618 ps behind their pins.
 
+The committed flow now builds the top's sixth pass (run record
+`top_route_6`), so the hand-off above is the one that the flow built at
+commit 163c8f5. The sixth pass keeps the fifth pass's placement and gives
+the slices a clock branch of their own, with the level's registers and
+clock gates behind one shared trunk: insertion falls from 952 to 824 ps,
+and the routed database reads -118.7 ps setup (6.73 ns) and -117.6 to
+-125.5 ps hold in sign-off's timing checks, with the clock paths' derate
+now costing 58 ps of setup and 39 ps of hold (81 and 88 ps before). Its
+ECO (`make top-eco`, now with `eco_port_skew.tcl` for the port
+registers) was still routing at the end of the pass and has not been
+signed off.
+
 The open items and their figures stand in `signoff/pending`. What still
 misses and why:
 
@@ -79,17 +91,21 @@ misses and why:
   skew at sign-off, so the committed flow does not use it. Keeping logic
   out of the pocket behind `u_acc_q` took setup at global route from -176
   to -151 ps (`slice_memory_pocket`); it is not used either.
-- The top's timing. The clock tree's insertion (about 950 ps) is shared
-  little between register groups, so the derate on the unshared part
-  costs setup and hold about 80 ps each (`top_eco`). The pass-through's
-  and beamformer input's first-stage registers are clocked about 100 ps
-  after the port registers' mean (the port skew), so their input paths
-  cannot meet hold at FF and setup at SS with delay cells alone: the ECO's
-  hold cells there now miss setup by up to 122.6 ps. The combine unit's
-  low half misses by 162.6 ps from its input registers. The hop's slew
-  pins (up to 527 ps) lie on buffers that global placement put in the row
-  channel. The cure is a tree with a long common trunk and the port
-  registers at their mean, then the ECO again.
+- The top's timing. On the hand-off the clock tree's insertion (about
+  950 ps) is shared little between register groups, so the derate on the
+  unshared part costs setup and hold about 80 ps each (`top_eco`). The
+  pass-through's and beamformer input's first-stage registers are clocked
+  about 100 ps after the port registers' mean (the port skew), so their
+  input paths cannot meet hold at FF and setup at SS with delay cells
+  alone: the ECO's hold cells there now miss setup by up to 122.6 ps. The
+  combine unit's low half misses by 162.6 ps from its input registers. The
+  hop's slew pins (up to 527 ps) lie on buffers that global placement put
+  in the row channel. The sixth pass's tree takes the derate's share down
+  by a third; its own groups still spread from 410 to 735 ps before
+  balancing, so most padding stays unshared. Its worst setup path is the
+  combine's smoothing select fanning out to the low half (-118.7 ps),
+  which is logic, and its port registers spread 96.4 ps until the ECO
+  moves them.
 - The top's IR drop, 6.68%: with M6 to M9 straps widened on a copy it
   read 4.31%, so the vias down to the slices' pins need sizing too.
 - The top has 70,929 cells after synthesis, over the 48,000 that the size
