@@ -79,3 +79,5 @@ top_route_6,mce_top,sign-off partial,-118.7,-6.73,1954,,,,--only slack clocks el
 top_route_6,mce_top,clock derate,-60.7,-1.33,,,,,clock paths' derate set to 1.0 (as constrained -118.7 ps); hold -74.0 ps; diagnosis only
 top_route_6,mce_top,eco estimate,-62.3,-0.41,,,,,first port-skew step (247 clock pins moved); hold +2.9 ps at the ECO's estimate
 top_route_6,mce_top,eco global route,-158.1,-29.81,,0,,,first port-skew step; hold -156.2 ps from moved clock pins on far-off nets; stopped in detailed routing
+top_route_6,mce_top,eco estimate,-62.3,-0.67,,,,,second port-skew step (17 clock pins moved; 1444 pad cells); hold -10.8 ps at the ECO's estimate
+top_route_6,mce_top,eco global route,-335.7,-83.95,,0,,,second port-skew step; hold -29.8 ps; hold repair's delay cells read without wires by the ECO; stopped before detailed routing

@@ -167,9 +167,36 @@ at once where the leaf holds registers only. On the same database it now
 moves 17 clock pins and adds 1,444 pad cells, and the port registers read
 836.5 to 895.5 ps (mean 866.5 ps) without wires on the changed nets.
 
-The ECO was run again with it (variant ``eco7``, started at the end of
-this pass). Its routed database has not been signed off, so the top's
-hand-off stays the fifth pass's ECO database (``top_eco``).
+The second ECO
+--------------
+
+The ECO was run again with the new step (variant ``eco7``). It moved 17
+clock pins and added 1,444 pad cells, and repair ended at -62.3 ps setup
+(TNS 0.67 ns) and -10.8 ps hold at its own estimate (1,023 hold buffers,
+329 delay cells; 56 pass-through inputs without room in setup). Global
+routing, 15 rounds without overflow, then read -335.7 ps setup
+(TNS -83.9 ns) and -29.8 ps hold, and the run was stopped as detailed
+routing began. On its database with the placement estimate the worst
+setup paths run from ``out_ready`` and ``pt_in_data`` through the hold
+repair's delay cells, each about 140 ps at SS once its net has a wire:
+
+.. code-block:: text
+
+   3.5   79.4  141.3 1410.9 v hold40086/Y (HB4xp67_ASAP7_75t_R)
+   3.4   27.2   61.2 1472.0 v hold31836/Y (BUFx2_ASAP7_75t_R)
+   3.5   78.1  141.6 1613.6 v hold40087/Y (HB4xp67_ASAP7_75t_R)
+   ...
+                     -206.9   slack (VIOLATED)
+
+The ECO repairs on the extracted parasitics of the nets that routing left,
+and every net that it creates or changes is read without wires, so hold
+repair chooses cells by a delay that routing then doubles. Both ECOs of
+this pass fell to that: the first through moved clock pins, the second
+through delay cells. The global-route estimate, by contrast, came within
+1 ps of sign-off's setup and 7 ps of its hold on this pass's routed
+database. The next step is to move the port-skew step and hold repair
+into the repair after global routing, where every new net gets an
+estimate, and to route once.
 
 What was not run
 ----------------
@@ -177,6 +204,6 @@ What was not run
 No full sign-off run, flat timing, target check or scan simulation was
 made on the sixth pass's routed database: it misses hold by 117.6 to
 125.5 ps at every corner and is not a hand-off. Its partial sign-off run
-above, the derate diagnosis and the ECO's own reports are all that was
-read. The ECO's second run had not finished routing when this record was
-written.
+above, the derate diagnosis and the ECOs' own reports are all that was
+read. Neither ECO of this pass was routed, so the top's hand-off stays
+the fifth pass's ECO database (``top_eco``).
