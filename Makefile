@@ -125,7 +125,7 @@ TOP_FINAL := $(call results,mce_top)/6_final.odb
 TOP_ECO := $(FLOW_BUILD)/mce_top/results/asap7/mce_top/eco
 TOP_ECO_ROUTE_CORES ?= 12
 # Port registers more than 30 ps from their mean clock arrival are moved
-# towards it (eco_port_skew.tcl), which leaves 15 ps of sign-off's 45.5 ps
+# towards it (clock_port_skew.tcl), which leaves 15 ps of sign-off's 45.5 ps
 # for routing to change. The fifth pass's early clock for the combine unit's
 # smoothing select (runs/top_eco.rst) is not used on the sixth pass's tree,
 # where that register is clocked 10 to 25 ps ahead of the registers it
@@ -136,7 +136,7 @@ TOP_ECO_ARGS = ECO_REROUTE=all ECO_ITERATIONS=1000 ECO_HOLD_MARGIN=5 ECO_HOLD_BU
 top-eco: $(TOP_ECO)/6_final.odb
 $(TOP_FINAL):
 	$(MAKE) --no-print-directory top-gds
-$(TOP_ECO)/6_final.odb: $(TOP_FINAL) flow/scripts/eco_routed.tcl flow/scripts/eco_port_skew.tcl
+$(TOP_ECO)/6_final.odb: $(TOP_FINAL) flow/scripts/eco_routed.tcl flow/scripts/clock_port_skew.tcl
 	rm -rf $(TOP_ECO) $(FLOW_BUILD)/mce_top/objects/asap7/mce_top/eco $(FLOW_BUILD)/mce_top/logs/asap7/mce_top/eco
 	mkdir -p $(TOP_ECO) $(FLOW_BUILD)/mce_top/objects/asap7/mce_top/eco
 	cp -r $(FLOW_BUILD)/mce_top/objects/asap7/mce_top/base/. $(FLOW_BUILD)/mce_top/objects/asap7/mce_top/eco/

@@ -113,7 +113,7 @@ The ECO ran on the sixth pass's routed database as on the fifth
 (``make top-eco`` arguments), with one new step and one dropped. The
 fifth pass's early clock for ``u_combine.smooth_q`` is not used, since on
 this tree that register is clocked ahead of the registers it feeds. New is
-``eco_port_skew.tcl`` (``ECO_PORT_SKEW=30``): a clk_core port register more
+``clock_port_skew.tcl`` (``ECO_PORT_SKEW=30``): a clk_core port register more
 than 30 ps from the port registers' mean clock arrival is moved up its own
 clock path, or gets pad cells ahead of its clock pin, and a leaf net whose
 registers are mostly off to one side is moved or padded whole. It found

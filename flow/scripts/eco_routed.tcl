@@ -23,7 +23,7 @@
 # cells on the input pins that hold repair leaves), ECO_EARLY_CLOCKS
 # (registers to clock earlier, with the ps), ECO_PORT_SKEW (the largest
 # distance in ps of a port register's clock from their mean,
-# eco_port_skew.tcl), ECO_CONGESTION_ITERATIONS (global routing's rounds;
+# clock_port_skew.tcl), ECO_CONGESTION_ITERATIONS (global routing's rounds;
 # changed only), ECO_ROUTE_END_ITERATION (detailed routing's last; changed
 # only).
 # Output: with changed, 5_2_route.odb and 5_1_grt.sdc of the running flow
@@ -134,7 +134,8 @@ if {[llength [env_var_or_empty ECO_EARLY_CLOCKS]]} {
 }
 
 if {[env_var_or_empty ECO_PORT_SKEW] ne ""} {
-  source $::env(MCE_SCRIPT_DIR)/eco_port_skew.tcl
+  set ::mce_port_skew $::env(ECO_PORT_SKEW)
+  source $::env(MCE_SCRIPT_DIR)/clock_port_skew.tcl
 }
 
 set_dont_use $::env(DONT_USE_CELLS)

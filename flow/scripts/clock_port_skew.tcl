@@ -1,13 +1,21 @@
 # Port registers to their mean
 #
 # Sign-off holds every port register of a clock within 5% of the period of
-# their mean arrival. A clk_core port register more than ECO_PORT_SKEW ps
+# their mean arrival. A clk_core port register more than ::mce_port_skew ps
 # later than the mean is hung higher up its own clock path, through buffers
 # only, on the net whose late arrival lies nearest to the mean, and one that
 # much earlier gets pad cells ahead of its clock pin. A net qualifies only
-# with a pin within MCE_CLOCK_REACH um of the moved pin. Where most registers of
-# a leaf net are off to the same side, the leaf's buffer is moved or padded
-# for all of them. Sourced by eco_routed.tcl, which defines eco_pin_arrival.
+# with a pin within MCE_CLOCK_REACH um of the moved pin. Where most
+# registers of a leaf net are off to the same side, the leaf's buffer is
+# moved or padded for all of them. Sourced by eco_routed.tcl and
+# route_repair.tcl.
+
+if {![llength [info procs eco_pin_arrival]]} {
+  proc eco_pin_arrival {inst iterm} {
+    return [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+  }
+}
+set block [ord::get_db_block]
 
 proc eco_clock_input {inst} {
   foreach iterm [$inst getITerms] {
@@ -52,7 +60,7 @@ proc eco_earlier_net {iterm inst target reach} {
   }
   return [list $best $best_arrival]
 }
-set limit $::env(ECO_PORT_SKEW)
+set limit $::mce_port_skew
 set micron [$block getDbUnitsPerMicron]
 set reach [expr {$::env(MCE_CLOCK_REACH) * $micron}]
 set pad_cell BUFx4_ASAP7_75t_L
@@ -95,10 +103,10 @@ foreach cell $registers {
   lappend arrivals [eco_pin_arrival $inst $iterm]
 }
 if {![llength $arrivals]} {
-  utl::error FLW 761 "ECO_PORT_SKEW: no clk_core port register found."
+  utl::error FLW 761 "Port skew: no clk_core port register found."
 }
 set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
-puts [format "ECO: %d clk_core port registers, mean arrival %.1f ps, %.1f to %.1f ps" \
+puts [format "Port skew: %d clk_core port registers, mean arrival %.1f ps, %.1f to %.1f ps" \
   [llength $clock_pins] $mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 
 # Off registers by leaf net
@@ -158,7 +166,7 @@ dict for {net_name items} $off {
       $iterm disconnect
       $iterm connect $best
       incr moved
-      puts [format "ECO: %s %.1f ps late, clock from %s" [$inst getName] $gap [$best getName]]
+      puts [format "Port skew: %s %.1f ps late, clock from %s" [$inst getName] $gap [$best getName]]
     } else {
       set count [expr {int(round(-$gap / $pad_delay))}]
       lassign [$iterm getAvgXY] found x y
@@ -169,14 +177,14 @@ dict for {net_name items} $off {
           -load_pins $pin -location $location -buffer_name ecoclkpad -net_name ecoclkpad_net
         incr padded
       }
-      puts [format "ECO: %s %.1f ps early, %d pad cells" [$inst getName] [expr {-$gap}] $count]
+      puts [format "Port skew: %s %.1f ps early, %d pad cells" [$inst getName] [expr {-$gap}] $count]
     }
   }
 }
-puts "ECO: port registers off the mean on [dict size $off] leaf nets, $moved clock pins moved, $padded pad cells"
+puts "Port skew: port registers off the mean on [dict size $off] leaf nets, $moved clock pins moved, $padded pad cells"
 set arrivals [lmap iterm $clock_pins {eco_pin_arrival [$iterm getInst] $iterm}]
 set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
-puts [format "ECO: port registers now at mean %.1f ps, %.1f to %.1f ps (new wires not extracted)" \
+puts [format "Port skew: port registers now at mean %.1f ps, %.1f to %.1f ps" \
   $mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 
 # Late registers that could not move set the window
@@ -235,11 +243,11 @@ dict for {net_name items} $low {
 }
 set arrivals [lmap iterm $clock_pins {eco_pin_arrival [$iterm getInst] $iterm}]
 set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
-puts [format "ECO: %d pad cells up to the window %.1f to %.1f ps; port registers at mean %.1f ps, %.1f to %.1f ps" \
+puts [format "Port skew: %d pad cells up to the window %.1f to %.1f ps; port registers at mean %.1f ps, %.1f to %.1f ps" \
   $raised $floor $latest $mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 foreach item [lrange [lsort -real -decreasing -index 1 [lmap iterm $clock_pins arrival $arrivals {list $iterm $arrival}]] 0 9] {
   lassign $item iterm arrival
-  puts [format "ECO: late port register %s at %.1f ps on %s" [[$iterm getInst] getName] $arrival [[$iterm getNet] getName]]
+  puts [format "Port skew: late port register %s at %.1f ps on %s" [[$iterm getInst] getName] $arrival [[$iterm getNet] getName]]
 }
 report_worst_slack -max
 report_worst_slack -min

@@ -70,7 +70,7 @@ clock gates behind one shared trunk: insertion falls from 952 to 824 ps,
 and the routed database reads -118.7 ps setup (6.73 ns) and -117.6 to
 -125.5 ps hold in sign-off's timing checks, with the clock paths' derate
 now costing 58 ps of setup and 39 ps of hold (81 and 88 ps before). Two
-runs of its ECO (`make top-eco`, now with `eco_port_skew.tcl` for the port
+runs of its ECO (`make top-eco`, now with `clock_port_skew.tcl` for the port
 registers) were stopped at global routing, which read -156.2 ps hold on
 the first and -335.7 ps setup on the second: the ECO reads every net that
 it creates or changes without wires. Neither was routed, and the next
