@@ -198,6 +198,16 @@ database. The next step is to move the port-skew step and hold repair
 into the repair after global routing, where every new net gets an
 estimate, and to route once.
 
+That was tried on the sixth pass's tree (variant ``p7``, the flow's global
+routing and its setup repair as above, then the port-skew step, hold
+repair with the kit's delay cells and setup repair again) and stopped
+twice in the port-skew step: first on ``RSZ-3017`` (a pad cell on a clock
+net that the repair had marked dont_touch), then, with the marks taken off,
+on ``EST-0104`` (inconsistent parasitics state) at the first pad cell,
+after global routing's own estimate. The step reported 1,342 port
+registers between 798.8 and 964.5 ps at global route (mean 872.7 ps). The
+change is not in the committed flow.
+
 What was not run
 ----------------
 

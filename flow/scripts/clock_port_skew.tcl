@@ -7,8 +7,7 @@
 # much earlier gets pad cells ahead of its clock pin. A net qualifies only
 # with a pin within MCE_CLOCK_REACH um of the moved pin. Where most
 # registers of a leaf net are off to the same side, the leaf's buffer is
-# moved or padded for all of them. Sourced by eco_routed.tcl and
-# route_repair.tcl.
+# moved or padded for all of them. Sourced by eco_routed.tcl.
 
 if {![llength [info procs eco_pin_arrival]]} {
   proc eco_pin_arrival {inst iterm} {

@@ -73,8 +73,9 @@ now costing 58 ps of setup and 39 ps of hold (81 and 88 ps before). Two
 runs of its ECO (`make top-eco`, now with `clock_port_skew.tcl` for the port
 registers) were stopped at global routing, which read -156.2 ps hold on
 the first and -335.7 ps setup on the second: the ECO reads every net that
-it creates or changes without wires. Neither was routed, and the next
-step is to do that repair after global routing instead.
+it creates or changes without wires. Neither was routed. The next step
+is to do that repair after global routing instead, where a first try
+stopped on the parasitics state that the flow leaves (run record).
 
 The open items and their figures stand in `signoff/pending`. What still
 misses and why:
