@@ -81,3 +81,4 @@ top_route_6,mce_top,eco estimate,-62.3,-0.41,,,,,first port-skew step (247 clock
 top_route_6,mce_top,eco global route,-158.1,-29.81,,0,,,first port-skew step; hold -156.2 ps from moved clock pins on far-off nets; stopped in detailed routing
 top_route_6,mce_top,eco estimate,-62.3,-0.67,,,,,second port-skew step (17 clock pins moved; 1444 pad cells); hold -10.8 ps at the ECO's estimate
 top_route_6,mce_top,eco global route,-335.7,-83.95,,0,,,second port-skew step; hold -29.8 ps; hold repair's delay cells read without wires by the ECO; stopped before detailed routing
+top_route_6,mce_top,global route closure,,,,,,,port-skew step and hold repair after global routing (variant p7); stopped in the port-skew step on RSZ-3017 and then EST-0104; not in the flow
