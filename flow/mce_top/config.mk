@@ -147,6 +147,12 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(SCRIPT_DIR)/route_repair.tcl
 export TNS_END_PERCENT = 20
 export MCE_REPAIR_ITERATIONS = 400
+# Port registers within 30 ps of their mean clock arrival, then hold with the
+# kit's delay cells, both on the global routes (route_repair.tcl). The flow's
+# list bars the delay cells with every *xp* cell.
+export MCE_ROUTE_PORT_SKEW = 30
+export MCE_ROUTE_HOLD_CELLS = HB1xp67 HB2xp67 HB3xp67 HB4xp67
+export MCE_ROUTE_HOLD_BUFFER_PERCENT = 15
 export SKIP_REPORT_METRICS = 1
 
 # Finish

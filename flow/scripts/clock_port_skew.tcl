@@ -7,7 +7,20 @@
 # much earlier gets pad cells ahead of its clock pin. A net qualifies only
 # with a pin within MCE_CLOCK_REACH um of the moved pin. Where most
 # registers of a leaf net are off to the same side, the leaf's buffer is
-# moved or padded for all of them. Sourced by eco_routed.tcl.
+# moved or padded for all of them. Sourced by eco_routed.tcl and by
+# route_repair.tcl.
+#
+# A caller may define three procedures around the edits: port_skew_begin
+# before the clock pins move, port_skew_pads before the pad cells go in,
+# and port_skew_end after each round of edits. After global routing they
+# open an incremental global route, switch the estimate to placement while
+# insert_buffer runs (it stops on EST-0104 where nets changed since the last
+# estimate, and cannot open the router's incremental mode a second time),
+# and route the changed nets and estimate on their routes again, so that
+# the second round and the repair after it read every new net with a wire.
+proc port_skew_hook {name} {
+  if {[llength [info procs $name]]} { $name }
+}
 
 if {![llength [info procs eco_pin_arrival]]} {
   proc eco_pin_arrival {inst iterm} {
@@ -118,6 +131,10 @@ foreach iterm $clock_pins arrival $arrivals {
 set moved 0
 set padded 0
 set joined {}
+# Early registers are padded after every move, so that no pad cell goes in
+# on a net whose parasitics a move has made stale.
+set early {}
+port_skew_hook port_skew_begin
 dict for {net_name items} $off {
   set net [$block findNet $net_name]
   # A leaf net that also drives buffers, gates or macros keeps its driver
@@ -168,28 +185,11 @@ dict for {net_name items} $off {
       puts [format "Port skew: %s %.1f ps late, clock from %s" [$inst getName] $gap [$best getName]]
     } else {
       set count [expr {int(round(-$gap / $pad_delay))}]
-      lassign [$iterm getAvgXY] found x y
-      set location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
-      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-      for {set i 0} {$i < $count} {incr i} {
-        insert_buffer -buffer_cell $pad_cell -net [get_nets [[$iterm getNet] getName]] \
-          -load_pins $pin -location $location -buffer_name ecoclkpad -net_name ecoclkpad_net
-        incr padded
-      }
+      lappend early [list $iterm $count]
       puts [format "Port skew: %s %.1f ps early, %d pad cells" [$inst getName] [expr {-$gap}] $count]
     }
   }
 }
-puts "Port skew: port registers off the mean on [dict size $off] leaf nets, $moved clock pins moved, $padded pad cells"
-set arrivals [lmap iterm $clock_pins {eco_pin_arrival [$iterm getInst] $iterm}]
-set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
-puts [format "Port skew: port registers now at mean %.1f ps, %.1f to %.1f ps" \
-  $mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
-
-# Late registers that could not move set the window
-# Every port register more than twice the limit below the latest gets pad
-# cells towards the window's middle, a whole leaf at once where the leaf
-# holds registers only, without passing the latest.
 proc eco_pad_pin {iterm count cell} {
   lassign [$iterm getAvgXY] found x y
   set micron [[ord::get_db_block] getDbUnitsPerMicron]
@@ -200,6 +200,23 @@ proc eco_pad_pin {iterm count cell} {
       -load_pins $pin -location $location -buffer_name ecoclkpad -net_name ecoclkpad_net
   }
 }
+port_skew_hook port_skew_pads
+foreach item $early {
+  lassign $item iterm count
+  eco_pad_pin $iterm $count $pad_cell
+  incr padded $count
+}
+port_skew_hook port_skew_end
+puts "Port skew: port registers off the mean on [dict size $off] leaf nets, $moved clock pins moved, $padded pad cells"
+set arrivals [lmap iterm $clock_pins {eco_pin_arrival [$iterm getInst] $iterm}]
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+puts [format "Port skew: port registers now at mean %.1f ps, %.1f to %.1f ps" \
+  $mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+
+# Late registers that could not move set the window
+# Every port register more than twice the limit below the latest gets pad
+# cells towards the window's middle, a whole leaf at once where the leaf
+# holds registers only, without passing the latest.
 set latest [tcl::mathfunc::max {*}$arrivals]
 set floor [expr {$latest - 2 * $limit}]
 set middle [expr {$latest - $limit}]
@@ -208,6 +225,8 @@ foreach iterm $clock_pins arrival $arrivals {
   if {$arrival < $floor} { dict lappend low [[$iterm getNet] getName] [list $iterm $arrival] }
 }
 set raised 0
+port_skew_hook port_skew_begin
+port_skew_hook port_skew_pads
 dict for {net_name items} $low {
   set net [$block findNet $net_name]
   set sinks 0
@@ -240,6 +259,7 @@ dict for {net_name items} $low {
     }
   }
 }
+port_skew_hook port_skew_end
 set arrivals [lmap iterm $clock_pins {eco_pin_arrival [$iterm getInst] $iterm}]
 set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
 puts [format "Port skew: %d pad cells up to the window %.1f to %.1f ps; port registers at mean %.1f ps, %.1f to %.1f ps" \

@@ -2,9 +2,9 @@
 #
 # The stock repair after global routing runs until every endpoint is met or
 # no move helps, which took 40 minutes on the slice. Here setup repair stops
-# after a set number of iterations. Hold is left to the repair after the tree
-# and to the ECO on extracted parasitics, because the global-route estimate
-# put the slice's gated clock branches up to 150 ps late and its hold repair
+# after a set number of iterations. The slice leaves hold to the repair after
+# the tree and to its ECO on extracted parasitics, because the global-route
+# estimate put its gated clock branches up to 150 ps late and its hold repair
 # then loaded port inputs with chains of a dozen buffers.
 
 # Nets that place_crossing_nets.tcl kept from repair are released here, so
@@ -46,3 +46,65 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# Port registers and hold on the global routes
+# Where a level sets MCE_ROUTE_PORT_SKEW (ps), its port registers are moved
+# towards their mean clock arrival here (clock_port_skew.tcl), and where it
+# sets MCE_ROUTE_HOLD_CELLS, hold is repaired here with the kit's delay cells
+# allowed, then setup once more. The top's ECO did both on extracted
+# parasitics and read every net that it made without wires; global routing
+# then read -335.7 ps setup through its delay cells. On the top the
+# global-route estimate came within 1 ps of sign-off's setup and 7 ps of its
+# hold (runs/top_route_6.rst).
+proc route_repair_refresh {} {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
+# The port-skew step's edits sit in an incremental global route. Pad cells
+# go in on the placement estimate: insert_buffer stops on EST-0104 where any
+# net changed since the last estimate, and on the global-route estimate it
+# would open the router's incremental mode inside the one already open.
+proc port_skew_begin {} {
+  global_route -start_incremental
+}
+proc port_skew_pads {} {
+  estimate_parasitics -placement
+}
+proc port_skew_end {} {
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+}
+if {[info exists ::env(MCE_ROUTE_PORT_SKEW)]} {
+  # The clock marks come off while pad cells go in (RSZ-3017 on a marked
+  # net); global_connect in clock_release.tcl changes nets, so the estimate
+  # is made again before the step reads it.
+  source $::env(MCE_SCRIPT_DIR)/clock_release.tcl
+  estimate_parasitics -global_routing
+  set ::mce_port_skew $::env(MCE_ROUTE_PORT_SKEW)
+  source $::env(MCE_SCRIPT_DIR)/clock_port_skew.tcl
+  source $::env(MCE_SCRIPT_DIR)/clock_dont_touch.tcl
+  route_repair_refresh
+}
+if {[info exists ::env(MCE_ROUTE_HOLD_CELLS)]} {
+  foreach cell $::env(MCE_ROUTE_HOLD_CELLS) {
+    unset_dont_use [get_lib_cells */${cell}_ASAP7_75t_*]
+  }
+  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+                 -max_buffer_percent $::env(MCE_ROUTE_HOLD_BUFFER_PERCENT) -verbose} message]} {
+    # RSZ-0060: the cap was reached; the buffers placed so far stay.
+    if {![string match *RSZ-0060* $message]} {
+      error $message
+    }
+    puts "Hold repair stopped at its cap of $::env(MCE_ROUTE_HOLD_BUFFER_PERCENT)% more cells"
+  }
+  set_dont_use $::env(DONT_USE_CELLS)
+  route_repair_refresh
+  repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) \
+    -max_iterations $::env(MCE_REPAIR_ITERATIONS) -verbose
+  route_repair_refresh
+}
