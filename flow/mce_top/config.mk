@@ -151,6 +151,11 @@ export MCE_REPAIR_ITERATIONS = 400
 # kit's delay cells, both on the global routes (route_repair.tcl). The flow's
 # list bars the delay cells with every *xp* cell.
 export MCE_ROUTE_PORT_SKEW = 30
+# The combine unit's smoothing select drives the 42-bit low half's carry
+# chain, 0.90 ns of logic in a 0.909 ns cycle; on the sixth pass its own
+# clock came 85 ps after that of u_combine.low_q[62] (sign-off's worst setup
+# path, -118.7 ps), so it is hung 100 ps higher up its clock path.
+export MCE_ROUTE_EARLY_CLOCKS = u_combine.smooth_q?_DFF_P_ 100
 export MCE_ROUTE_HOLD_CELLS = HB1xp67 HB2xp67 HB3xp67 HB4xp67
 export MCE_ROUTE_HOLD_BUFFER_PERCENT = 15
 export SKIP_REPORT_METRICS = 1

@@ -79,14 +79,25 @@ proc port_skew_end {} {
   global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
 }
-if {[info exists ::env(MCE_ROUTE_PORT_SKEW)]} {
+# Useful skew first (MCE_ROUTE_EARLY_CLOCKS: pairs of instance and ps,
+# clock_early.tcl), so that the port-skew step and hold repair see it.
+if {[info exists ::env(MCE_ROUTE_PORT_SKEW)] || [info exists ::env(MCE_ROUTE_EARLY_CLOCKS)]} {
   # The clock marks come off while pad cells go in (RSZ-3017 on a marked
   # net); global_connect in clock_release.tcl changes nets, so the estimate
   # is made again before the step reads it.
   source $::env(MCE_SCRIPT_DIR)/clock_release.tcl
   estimate_parasitics -global_routing
-  set ::mce_port_skew $::env(MCE_ROUTE_PORT_SKEW)
-  source $::env(MCE_SCRIPT_DIR)/clock_port_skew.tcl
+  if {[info exists ::env(MCE_ROUTE_EARLY_CLOCKS)]} {
+    set ::mce_early_clocks $::env(MCE_ROUTE_EARLY_CLOCKS)
+    set ::mce_early_clocks_name MCE_ROUTE_EARLY_CLOCKS
+    port_skew_begin
+    source $::env(MCE_SCRIPT_DIR)/clock_early.tcl
+    port_skew_end
+  }
+  if {[info exists ::env(MCE_ROUTE_PORT_SKEW)]} {
+    set ::mce_port_skew $::env(MCE_ROUTE_PORT_SKEW)
+    source $::env(MCE_SCRIPT_DIR)/clock_port_skew.tcl
+  }
   source $::env(MCE_SCRIPT_DIR)/clock_dont_touch.tcl
   route_repair_refresh
 }
