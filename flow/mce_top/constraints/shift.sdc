@@ -14,6 +14,12 @@ set_clock_uncertainty -hold 8 [get_clocks hclk]
 set_case_analysis 1 [get_ports scan_en]
 # Test mode: the reset pins bypass the reset synchronizers.
 set_case_analysis 1 [get_ports scan_mode]
+# Both resets stay at their inactive level while the chains shift, as the
+# scan protocol requires of every asynchronous reset with scan_en high; the
+# scan shift simulation (flow/scan_shift.py) holds them high from the end of
+# its reset pulse through every shift cycle. Their release is timed in the
+# functional mode, where they reach the reset synchronizers.
+set_case_analysis 1 [get_ports {rst_core_n hresetn}]
 
 # Boundary drive and load
 if {![info exists ::env(ABSTRACT_VIEW)]} {
