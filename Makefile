@@ -158,6 +158,13 @@ top-clock-derate:
 	  REPORT_SPEF=$(TOP_REPORT_DIR)/6_final.spef \
 	  RUN_SCRIPT=$(ROOT)/flow/scripts/report_clock_derate.tcl RUN_LOG_NAME_STEM=clock_derate run
 
+# Supply feed points of the top for sign-off's IR check, at bump positions
+# over the floorplan's M9 straps (flow/bumps.py writes the power file).
+.PHONY: top-bumps
+top-bumps:
+	openroad -exit -no_init -python $(ROOT)/flow/bumps.py \
+	  $(call results,mce_top)/2_floorplan.odb signoff/mce_top.power.toml
+
 top-check:
 	openroad -exit -no_init -python $(ROOT)/flow/check_floorplan.py mce_top \
 	  $(call results,mce_top)/2_floorplan.odb $(call results,mce_top)/3_place.odb

@@ -1,9 +1,21 @@
 # Top power grid: M8 and M9 mesh down to the slices' M5 pins
+#
+# Sign-off's static IR check feeds each slice's current into the middle of
+# its M5 pin straps. With M6 straps only at the level's own 10.8 um pitch,
+# none of them crossed the slices' pins there (4.5 um off), and the current
+# ran along the 0.12 um M5 pins: 6.68% drop on VDD on the fifth pass against
+# 2%. The grid below gives each slice row an M6 pair on that line, M7 over
+# the slices' pins with the vias stacked, and a denser M8 and M9 mesh.
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set slice [[ord::get_db] findMaster mce_slice]
+set slice_middle [expr {[$slice getHeight] / 2.0 / $units}]
 
 # Spine, strips and channels
 define_pdn_grid -name core -voltage_domains CORE
@@ -11,9 +23,27 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 25.0 -offset 6.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 25.0 -offset 6.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 5.4
+
+# Slice rows on M8
+# Sign-off feeds each slice's whole current into the middle of its M5 pins,
+# so every slice row gets an M8 pair against that line, VDD below and VSS
+# above, and the regular M8 straps that would touch it are left out.
+set core_y [expr {[[$block getCoreArea] yMin] / double($units)}]
+set rows {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $slice} continue
+  lappend rows [expr {[[$inst getBBox] yMin] / double($units) + $slice_middle - $core_y}]
+}
+foreach row [lsort -real -unique $rows] {
+  add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.2 -pitch 50.0 -offset [expr {$row - 1.6}] \
+    -number_of_straps 1 -starts_with POWER
+}
+
+# Mesh
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 8.0 -offset 6.0
+# The bumps land on these M9 straps, so rerun flow/bumps.py after any change here.
+add_pdn_stripe -grid core -layer M9 -width 6.0 -spacing 1.0 -pitch 25.0 -offset 3.5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -24,8 +54,18 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Slices, joined at their M5 pins
+# One M6 pair straddles the pin centre line. The slices' pin pairs start
+# 3.2 to 3.3 um from the left edge in either mirror image and repeat every
+# 5.4 um, and the M7 straps stand over every other pair, VSS over a VSS pin
+# and VDD over a VDD pin, so that the M7 to M6 and M6 to M5 vias stack.
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells mce_slice -halo {0 0 0 0}
+add_pdn_stripe -grid slices -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 \
+  -offset [expr {fmod($slice_middle - 0.192, 10.8)}] -starts_with POWER
+add_pdn_stripe -grid slices -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 3.375 \
+  -starts_with GROUND
 add_pdn_connect -grid slices -layers {M5 M6}
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid slices -layers {M7 M8}
 
 # Output buffer memories, joined from their M4 rails
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x64 \
