@@ -56,9 +56,22 @@ report_tns
 # then read -335.7 ps setup through its delay cells. On the top the
 # global-route estimate came within 1 ps of sign-off's setup and 7 ps of its
 # hold (runs/top_route_6.rst).
+# Legalisation after hold repair may find no room within the placer's
+# default reach: on the seventh pass 183 cells were left over, most of them
+# delay cells at the port registers in the edge strips (DPL-0036). They are
+# then placed again with a reach of 100 um.
+proc route_repair_legalise {} {
+  if {[catch {detailed_placement} message]} {
+    if {![string match *DPL-0036* $message]} {
+      error $message
+    }
+    puts "Legalisation left cells over; placing again with a reach of 100 um"
+    detailed_placement -max_displacement 100
+  }
+}
 proc route_repair_refresh {} {
   global_route -start_incremental
-  detailed_placement
+  route_repair_legalise
   global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
   report_worst_slack -max
