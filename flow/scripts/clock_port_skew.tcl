@@ -216,7 +216,12 @@ puts [format "Port skew: port registers now at mean %.1f ps, %.1f to %.1f ps" \
 # Late registers that could not move set the window
 # Every port register more than twice the limit below the latest gets pad
 # cells towards the window's middle, a whole leaf at once where the leaf
-# holds registers only, without passing the latest.
+# holds registers only, without passing the latest. A caller that sets
+# ::mce_port_skew_window to 0 leaves this round out.
+if {[info exists ::mce_port_skew_window] && !$::mce_port_skew_window} {
+  puts "Port skew: the window round is left out"
+  return
+}
 set latest [tcl::mathfunc::max {*}$arrivals]
 set floor [expr {$latest - 2 * $limit}]
 set middle [expr {$latest - $limit}]

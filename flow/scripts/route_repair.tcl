@@ -109,6 +109,10 @@ if {[info exists ::env(MCE_ROUTE_PORT_SKEW)] || [info exists ::env(MCE_ROUTE_EAR
   }
   if {[info exists ::env(MCE_ROUTE_PORT_SKEW)]} {
     set ::mce_port_skew $::env(MCE_ROUTE_PORT_SKEW)
+    # MCE_ROUTE_PORT_SKEW_WINDOW = 0 leaves the step's window round out.
+    if {[info exists ::env(MCE_ROUTE_PORT_SKEW_WINDOW)]} {
+      set ::mce_port_skew_window $::env(MCE_ROUTE_PORT_SKEW_WINDOW)
+    }
     source $::env(MCE_SCRIPT_DIR)/clock_port_skew.tcl
   }
   source $::env(MCE_SCRIPT_DIR)/clock_dont_touch.tcl
