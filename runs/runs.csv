@@ -82,3 +82,9 @@ top_route_6,mce_top,eco global route,-158.1,-29.81,,0,,,first port-skew step; ho
 top_route_6,mce_top,eco estimate,-62.3,-0.67,,,,,second port-skew step (17 clock pins moved; 1444 pad cells); hold -10.8 ps at the ECO's estimate
 top_route_6,mce_top,eco global route,-335.7,-83.95,,0,,,second port-skew step; hold -29.8 ps; hold repair's delay cells read without wires by the ECO; stopped before detailed routing
 top_route_6,mce_top,global route closure,,,,,,,port-skew step and hold repair after global routing (variant p7); stopped in the port-skew step on RSZ-3017 and then EST-0104; not in the flow
+top_route_7,mce_top,clock tree,-43.4,-3.56,,,,,seventh pass: new power grid; fifth-pass synthesis and macro placement; hold -88.3 ps at the placement estimate
+top_route_7,mce_top,global route,-48.1,-9.97,,0,,,estimate after the flow's repair; hold -192.6 ps
+top_route_7,mce_top,global route closure,-76.0,-10.26,3148,,,,early clock and port skew (13 moves; 3141 pad cells); stopped in legalisation after hold repair (DPL-0036 on 183 cells)
+top_route_7,mce_top,global route closure,-123.7,-14.40,3309,,,,same steps on the sixth pass's tree and grid (variant p8; 15 moves; 2541 pad cells); stopped in legalisation after hold repair (DPL-0036 on 84 cells)
+top_route_7,mce_top,global route closure,-70.2,-5.06,2900,,,,second run without the port-skew window round (variant q9; 13 moves; 507 pad cells); hold -45.3 ps; 3766 hold cells; not routed in detail
+top_route_7,mce_top,global route closure,,,3148,,,,second run of the whole step (variant q8); legalisation fallback placed 189 cells; stopped in the incremental global route after it when the pass ended

@@ -62,20 +62,26 @@ launch and capture registers do not share (`make top-clock-derate`): the
 top's insertion is about 950 ps, since every register group is padded up
 to the slices' own 618 ps behind their pins.
 
-The committed flow now builds the top's sixth pass (run record
-`top_route_6`), so the hand-off above is the one that the flow built at
-commit 163c8f5. The sixth pass keeps the fifth pass's placement and gives
-the slices a clock branch of their own, with the level's registers and
-clock gates behind one shared trunk: insertion falls from 952 to 824 ps,
-and the routed database reads -118.7 ps setup (6.73 ns) and -117.6 to
--125.5 ps hold in sign-off's timing checks, with the clock paths' derate
-now costing 58 ps of setup and 39 ps of hold (81 and 88 ps before). Two
-runs of its ECO (`make top-eco`, now with `clock_port_skew.tcl` for the port
-registers) were stopped at global routing, which read -156.2 ps hold on
-the first and -335.7 ps setup on the second: the ECO reads every net that
-it creates or changes without wires. Neither was routed. The next step
-is to do that repair after global routing instead, where a first try
-stopped on the parasitics state that the flow leaves (run record).
+The shift mode's constraints now hold both resets at their inactive level
+by case analysis, as the scan protocol and the scan shift simulation do; on
+the hand-off, sign-off's slack checks alone (`--only slack`) then read no
+removal check in shift and the functional mode's hold (-9.2 ps at FF).
+
+The committed flow now builds the top's seventh pass (run record
+`top_route_7`), so the hand-off above is the one that the flow built at
+commit 163c8f5. The seventh pass has a new power grid for the line where
+sign-off feeds each slice, the sixth pass's clock tree with the slices on
+a branch of their own (run record `top_route_6`), and three new steps in
+the repair after global routing, all on the global routes' estimate: the
+combine unit's smoothing select clocked 100 ps earlier, the port
+registers moved or padded towards their mean clock arrival, and hold
+repair with the kit's delay cells. Without the port-skew step's window
+round that repair ended at -70.2 ps setup and -45.3 ps hold on the
+global routes' estimate (the sixth pass's tree read -119.7 and -131.8 ps
+before these steps); with it, the run did not reach its end in this pass.
+The seventh pass has not been routed in detail or signed off: the repair
+after global routing takes about two hours, most of it hold repair on
+about 3,000 endpoints.
 
 The open items and their figures stand in `signoff/pending`. What still
 misses and why:
@@ -109,8 +115,12 @@ misses and why:
   combine's smoothing select fanning out to the low half (-118.7 ps),
   which is logic, and its port registers spread 96.4 ps until the ECO
   moves them.
-- The top's IR drop, 6.68%: with M6 to M9 straps widened on a copy it
-  read 4.31%, so the vias down to the slices' pins need sizing too.
+- The top's IR drop on the hand-off, 6.68%: sign-off feeds each slice at
+  the middle of its M5 pins, which the hand-off's M6 straps miss by 4.5 um.
+  The committed grid puts an M6 pair and an M8 pair on that line over each
+  slice row and stacks M7 over the slice pins; on a copy of the hand-off
+  with only the grid replaced it read 1.46% on VDD and 1.67% on VSS. It
+  has not been routed yet.
 - The top has 70,929 cells after synthesis, over the 48,000 that the size
   check allows for the specification's planned 32,000, and the slice 43,816
   against its 26,000 estimate.
