@@ -87,4 +87,5 @@ top_route_7,mce_top,global route,-48.1,-9.97,,0,,,estimate after the flow's repa
 top_route_7,mce_top,global route closure,-76.0,-10.26,3148,,,,early clock and port skew (13 moves; 3141 pad cells); stopped in legalisation after hold repair (DPL-0036 on 183 cells)
 top_route_7,mce_top,global route closure,-123.7,-14.40,3309,,,,same steps on the sixth pass's tree and grid (variant p8; 15 moves; 2541 pad cells); stopped in legalisation after hold repair (DPL-0036 on 84 cells)
 top_route_7,mce_top,global route closure,-70.2,-5.06,2900,,,,second run without the port-skew window round (variant q9; 13 moves; 507 pad cells); hold -45.3 ps; 3766 hold cells; not routed in detail
-top_route_7,mce_top,global route closure,,,3148,,,,second run of the whole step (variant q8); legalisation fallback placed 189 cells; stopped in the incremental global route after it when the pass ended
+top_route_7,mce_top,global route closure,,,3148,,,,second run of the whole step (variant q8); legalisation fallback placed 189 cells with a 100 um reach
+top_route_7,mce_top,global route closure,-3124.3,-223.10,,,,,whole step (variant q8) after the legalisation fallback's 100 um reach and the incremental route; hold -139.8 ps; stopped in setup repair; the window round is left out since

@@ -102,7 +102,7 @@ The second runs
 
 Global routing was run again on the seventh pass's tree with the
 fallback, twice side by side on 4 threads each: with the whole step
-(``q8``, the committed flow) and without its window round (``q9``).
+(``q8``) and without its window round (``q9``, now the committed flow).
 
 ==========================================  ==========================  ==========================
 repair after global routing (estimate, SS)  whole step (q8)             without the window (q9)
@@ -113,16 +113,19 @@ hold endpoints before hold repair           3,148                       2,900
 cells added by hold repair                  4,513                       3,766
 hold repair's own end                       -50.9 ps (8.34 ns)          -38.4 ps (3.49 ns)
 legalisation after hold repair              189 cells over, then none   none over
-after hold repair: setup, hold              not reached                 -55.9, -45.3
+after hold repair: setup, hold              -3,124, -139.8              -55.9, -45.3
 after setup repair: setup (TNS), hold       not reached                 -70.2 (5.06 ns), -45.3
 ==========================================  ==========================  ==========================
 
 Without the window round the step ran through in 106 minutes, and the
 database was written. With it, the fallback placed the 189 cells that the
-first legalisation left over (largest move 40.2 um, HPWL up 3.8%), but the
-incremental global route of the moved cells' nets was still running after
-more than 20 minutes when the pass was stopped, so its figures after hold
-repair are not known. The second setup repair of ``q9`` traded worst slack
+first legalisation left over (largest move 40.2 um, HPWL up 3.8%), and
+the incremental global route after it took about 45 minutes; the estimate
+then read -3,124 ps setup (TNS -223.1 ns) and -139.8 ps hold, and the run
+was stopped in the setup repair that follows. The fallback keeps the stage
+from stopping but does not give a usable placement there, so the top's
+configuration now leaves the window round out
+(``MCE_ROUTE_PORT_SKEW_WINDOW = 0``), as ``q9`` ran. The second setup repair of ``q9`` traded worst slack
 for total (-55.9 to -70.2 ps, TNS -14.15 to -5.06 ns): it works on the
 worst fifth of the endpoints within 400 iterations.
 

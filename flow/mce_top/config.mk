@@ -151,6 +151,12 @@ export MCE_REPAIR_ITERATIONS = 400
 # kit's delay cells, both on the global routes (route_repair.tcl). The flow's
 # list bars the delay cells with every *xp* cell.
 export MCE_ROUTE_PORT_SKEW = 30
+# Without the step's window round: on the seventh pass the whole step padded
+# 3,141 cells, legalisation after hold repair left 189 over, and once they
+# were placed with the 100 um reach setup read -3,124 ps on the global
+# routes; without the window the repair ended at -70.2 ps setup and -45.3 ps
+# hold (runs/top_route_7.rst).
+export MCE_ROUTE_PORT_SKEW_WINDOW = 0
 # The combine unit's smoothing select drives the 42-bit low half's carry
 # chain, 0.90 ns of logic in a 0.909 ns cycle; on the sixth pass its own
 # clock came 85 ps after that of u_combine.low_q[62] (sign-off's worst setup

@@ -78,7 +78,9 @@ registers moved or padded towards their mean clock arrival, and hold
 repair with the kit's delay cells. Without the port-skew step's window
 round that repair ended at -70.2 ps setup and -45.3 ps hold on the
 global routes' estimate (the sixth pass's tree read -119.7 and -131.8 ps
-before these steps); with it, the run did not reach its end in this pass.
+before these steps), and the top's configuration now leaves that round
+out: with it, legalisation after hold repair left 189 cells over, and
+once they were placed further away setup read -3,124 ps.
 The seventh pass has not been routed in detail or signed off: the repair
 after global routing takes about two hours, most of it hold repair on
 about 3,000 endpoints.
