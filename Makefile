@@ -138,35 +138,54 @@ $(TOP_ECO)/6_final.odb: $(TOP_FINAL) $(TOP_GRID)/2_4_floorplan_pdn.odb flow/grid
 	  do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 # Timing ECO on the routed top with its extracted parasitics (eco_routed.tcl,
-# variant eco_repair; not part of the hand-off): slew, setup and hold repair
-# with LVT hold cells, and only the nets whose pins changed, with the nets of
-# the router's markers on the base, routed again from the base's global
-# routes (ECO_REROUTE=changed); then the committed M8 and M9 as above. On
-# the seventh pass 200 setup iterations took -52.1 ps to the ECO's
-# estimate's zero, but detailed routing stopped on DRT-1231 in its third
-# iteration, and with ECO_REPAIR=0 (the marker nets alone) it left 422 and
-# then about 400 markers in iterations of about 15 minutes each and was
-# stopped (run record top_eco_7). ECO_REROUTE=all routes the whole top
-# again, as the fifth pass's ECO did (run record top_eco).
+# variant eco_repair): slew and setup repair, the RVT delay cells and buffers
+# ahead of hold misses made LVT (ECO_HOLD_SWAP_VT), hold repair with LVT
+# delay cells, and then the whole top routed again from the repaired
+# placement, as the fifth pass's ECO did (run record top_eco), on the
+# committed grid (flow/grid_mesh.py --whole on the placement, whose signal
+# wires are gone: the M9 of 2.0 um and the right edge's M5 pair). On the seventh
+# pass the incremental way (ECO_REROUTE=changed: only the nets whose pins
+# changed, from the base's global routes) stopped on DRT-1231 in its third
+# iteration after the repair, and with the repair left out (the four nets of
+# the router's markers alone) left 422 and then about 400 markers in
+# iterations of about 15 minutes each (run record top_eco_7).
 TOP_ECO_REPAIR := $(FLOW_BUILD)/mce_top/results/asap7/mce_top/eco_repair
 TOP_ECO_ROUTE_CORES ?= 11
-TOP_ECO_ARGS = ECO_REROUTE=changed ECO_ITERATIONS=200 ECO_HOLD_MARGIN=5 \
+TOP_ECO_ARGS = ECO_REROUTE=all ECO_ITERATIONS=200 ECO_HOLD_MARGIN=5 \
 	ECO_HOLD_BUFFER_PERCENT=15 ECO_HOLD_CELLS="HB1xp67 HB2xp67 HB3xp67 HB4xp67" ECO_HOLD_VT=L \
-	ECO_HOLD_PIN_ROUNDS=4 ECO_CONGESTION_ITERATIONS=10 ECO_ROUTE_END_ITERATION=20
-top-eco-repair: $(TOP_FINAL) $(TOP_GRID)/2_4_floorplan_pdn.odb
+	ECO_HOLD_SWAP_VT=L ECO_HOLD_PIN_ROUNDS=4
+top-eco-repair: $(TOP_FINAL) $(TOP_GRID)/2_4_floorplan_pdn.odb flow/grid_mesh.py
 	rm -rf $(TOP_ECO_REPAIR) $(FLOW_BUILD)/mce_top/objects/asap7/mce_top/eco_repair \
 	  $(FLOW_BUILD)/mce_top/logs/asap7/mce_top/eco_repair
 	mkdir -p $(TOP_ECO_REPAIR) $(FLOW_BUILD)/mce_top/objects/asap7/mce_top/eco_repair
 	cp -r $(FLOW_BUILD)/mce_top/objects/asap7/mce_top/base/. $(FLOW_BUILD)/mce_top/objects/asap7/mce_top/eco_repair/
 	cp $(call results,mce_top)/*.sdc $(call results,mce_top)/clock_period.txt $(TOP_ECO_REPAIR)/
 	$(call orfs,mce_top) FLOW_VARIANT=eco_repair NUM_CORES=$(TOP_ECO_ROUTE_CORES) ECO_DB=$(TOP_FINAL) \
-	  ECO_SPEF=$(call results,mce_top)/6_final.spef ECO_GUIDES=$(call results,mce_top)/route.guide \
-	  ECO_DRC_REPORT=$(FLOW_BUILD)/mce_top/reports/asap7/mce_top/base/5_route_drc.rpt \
+	  ECO_SPEF=$(call results,mce_top)/6_final.spef \
 	  $(TOP_ECO_ARGS) RUN_SCRIPT=$(ROOT)/flow/scripts/eco_routed.tcl RUN_LOG_NAME_STEM=4_9_eco run
-	openroad -exit -no_init -python $(ROOT)/flow/grid_mesh.py $(TOP_ECO_REPAIR)/5_2_route.odb \
-	  $(TOP_GRID)/2_4_floorplan_pdn.odb $(TOP_ECO_REPAIR)/5_2_route.odb
+	openroad -exit -no_init -python $(ROOT)/flow/grid_mesh.py --whole $(TOP_ECO_REPAIR)/4_cts.odb \
+	  $(TOP_GRID)/2_4_floorplan_pdn.odb $(TOP_ECO_REPAIR)/4_cts.odb
+	$(call orfs,mce_top) FLOW_VARIANT=eco_repair NUM_CORES=$(TOP_ECO_ROUTE_CORES) MCE_SKIP_ROUTE_REPAIR=1 \
+	  RUN_SCRIPT=$(ROOT)/flow/scripts/global_route_congested.tcl RUN_LOG_NAME_STEM=5_1_grt run
 	$(call orfs,mce_top) FLOW_VARIANT=eco_repair NUM_CORES=$(TOP_ECO_ROUTE_CORES) \
-	  do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
+# Last violations by threshold swaps on the routed ECO database
+# (eco_vt.tcl, variant eco_vt): no wire changes, so the flow's finishing
+# steps write the database and GDS again from the swapped cells.
+TOP_ECO_VT := $(FLOW_BUILD)/mce_top/results/asap7/mce_top/eco_vt
+TOP_ECO_VT_ARGS = ECO_VT_ROUNDS=4 ECO_VT_SLVT_CAP=30 ECO_VT_SETUP_MARGIN=5
+.PHONY: top-eco-vt
+top-eco-vt: $(TOP_ECO_REPAIR)/6_final.odb flow/scripts/eco_vt.tcl
+	rm -rf $(TOP_ECO_VT) $(FLOW_BUILD)/mce_top/objects/asap7/mce_top/eco_vt \
+	  $(FLOW_BUILD)/mce_top/logs/asap7/mce_top/eco_vt
+	mkdir -p $(TOP_ECO_VT) $(FLOW_BUILD)/mce_top/objects/asap7/mce_top/eco_vt
+	cp -r $(FLOW_BUILD)/mce_top/objects/asap7/mce_top/eco_repair/. $(FLOW_BUILD)/mce_top/objects/asap7/mce_top/eco_vt/
+	cp $(TOP_ECO_REPAIR)/*.sdc $(TOP_ECO_REPAIR)/clock_period.txt $(TOP_ECO_VT)/
+	$(call orfs,mce_top) FLOW_VARIANT=eco_vt NUM_CORES=4 ECO_DB=$(TOP_ECO_REPAIR)/6_final.odb \
+	  ECO_SPEF=$(TOP_ECO_REPAIR)/6_final.spef $(TOP_ECO_VT_ARGS) \
+	  RUN_SCRIPT=$(ROOT)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=5_9_eco_vt run
+	$(call orfs,mce_top) FLOW_VARIANT=eco_vt NUM_CORES=4 do-finish do-gds
 
 # The committed grid on the base's floorplan (variant grid), for the M8 and
 # M9 straps that the ECO puts on the routed top (flow/grid_mesh.py) and for

@@ -10,7 +10,12 @@ database built with the committed grid (flow/mce_top/pdn.tcl), after
 checking that every other supply shape of the two databases is the same,
 and stops if one is not.
 
-Run with: openroad -exit -no_init -python flow/grid_mesh.py ROUTED REFERENCE OUT
+With --whole, every supply shape and via is taken from the reference, for a
+database whose signal wires have all been removed (the routed top's timing
+ECO, which routes the level again): the script stops if any signal net still
+has a wire. The reference must then come from the same floorplan.
+
+Run with: openroad -exit -no_init -python flow/grid_mesh.py [--whole] ROUTED REFERENCE OUT
 """
 import sys
 
@@ -19,7 +24,12 @@ import odb
 LAYERS = ("M8", "M9")
 NETS = ("VDD", "VSS")
 
-routed_path, reference_path, out_path = sys.argv[1:4]
+arguments = sys.argv[1:]
+WHOLE = "--whole" in arguments
+arguments = [a for a in arguments if a != "--whole"]
+if len(arguments) != 3:
+    sys.exit("usage: grid_mesh.py [--whole] ROUTED REFERENCE OUT")
+routed_path, reference_path, out_path = arguments
 
 
 def load(path):
@@ -33,7 +43,9 @@ def via_of(box):
 
 
 def is_mesh(box):
-    """An M8 or M9 strap, or a via with one of them on top."""
+    """An M8 or M9 strap, or a via with one of them on top (any shape with --whole)."""
+    if WHOLE:
+        return True
     if box.isVia():
         via = via_of(box)
         return via.getTopLayer().getName() in LAYERS
@@ -66,6 +78,16 @@ reference = load(reference_path)
 block = routed.getChip().getBlock()
 ref_block = reference.getChip().getBlock()
 tech = routed.getTech()
+
+if WHOLE:
+    wired = [net.getName() for net in block.getNets()
+             if net.getSigType() not in ("POWER", "GROUND") and net.getWire() is not None]
+    if wired:
+        sys.exit(f"grid_mesh: --whole on a database with {len(wired)} routed signal nets "
+                 f"(first {wired[0]})")
+    if (block.getDieArea().xMax(), block.getDieArea().yMax()) != \
+            (ref_block.getDieArea().xMax(), ref_block.getDieArea().yMax()):
+        sys.exit("grid_mesh: --whole with a reference of another die")
 
 for name in NETS:
     net, mesh, other = shapes(block, name)
@@ -105,7 +127,7 @@ for name in NETS:
             odb.dbSBox.create(swire, layer, box.xMin(), box.yMin(), box.xMax(), box.yMax(),
                               box.getWireShapeType())
             made["box"] += 1
-    print(f"grid_mesh: {name}: {len(mesh)} M8 and M9 shapes and vias removed, "
+    print(f"grid_mesh: {name}: {len(mesh)} {'supply' if WHOLE else 'M8 and M9'} shapes and vias removed, "
           f"{made['box']} straps and {made['via']} vias from the reference")
 
     # The result must hold exactly the reference's shapes.

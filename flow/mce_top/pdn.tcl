@@ -22,6 +22,17 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
+# The M5 pairs repeat every 5.4 um from the core's left edge, which leaves the
+# last pair 5.3 um inside its right edge, and the cells beyond it drew their
+# current along the M1 and M2 rails: on the seventh pass's ECO database every
+# instance with more than 14 mV (2%) of static drop, on either rail, lay at
+# x 465 to 473 um, beside the port registers of the right strip (worst
+# 17.7 mV VDD and 19.9 mV VSS at x 472.0 um), and none elsewhere went over
+# 12.1 mV. One more pair stands 1.3 um inside the right edge, inside the
+# strip's M6 straps, so that both rails via up to them.
+set core_width [expr {([[$block getCoreArea] xMax] - [[$block getCoreArea] xMin]) / double($units)}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 \
+  -offset [expr {$core_width - 1.3}] -number_of_straps 1
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 5.4
 

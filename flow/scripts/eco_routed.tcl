@@ -21,7 +21,8 @@
 # repair's cap), ECO_HOLD_CELLS (delay cells that hold repair may use
 # although the flow's list bars them), ECO_HOLD_VT (their threshold),
 # ECO_HOLD_PIN_ROUNDS (rounds of delay cells on the input pins that hold
-# repair leaves), ECO_EARLY_CLOCKS
+# repair leaves), ECO_HOLD_SWAP_VT (threshold for the RVT delay cells and
+# buffers ahead of hold misses), ECO_EARLY_CLOCKS
 # (registers to clock earlier, with the ps), ECO_PORT_SKEW (the largest
 # distance in ps of a port register's clock from their mean,
 # clock_port_skew.tcl), ECO_CONGESTION_ITERATIONS (global routing's rounds;
@@ -121,6 +122,50 @@ if {[env_var_or_empty ECO_REPAIR] ne "0"} {
   # and loaded on the fifth-pass top an RVT HB4xp67 read about three times its
   # fast-corner delay at SS (run record top_eco), and the kit's LVT Liberty
   # gives less than twice at a light load (50 against 29 ps).
+  # ECO_HOLD_SWAP_VT (L): the RVT delay cells and buffers in the chain ahead
+  # of each register that misses hold take that threshold first. On the
+  # seventh-pass top the pass-through's first stage missed hold at FF by up
+  # to 48.8 ps behind two RVT HB4xp67 each (36 ps at FF, about 110 ps at SS)
+  # and had 20 to 33 ps of setup slack at SS, so hold repair found no room;
+  # the LVT cell gives 29 ps at FF for 50 at SS, which frees setup slack for
+  # LVT delay cells below.
+  if {[env_var_or_empty ECO_HOLD_SWAP_VT] ne ""} {
+    set swap_vt $::env(ECO_HOLD_SWAP_VT)
+    set swapped {}
+    set ends 0
+    foreach path [find_timing_paths -path_delay min -group_path_count 100000 \
+                    -endpoint_path_count 1 -slack_max 0] {
+      set pin [get_property $path endpoint]
+      if {[get_property $pin is_port]} continue
+      incr ends
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      # Back through the buffer chain to the first other cell
+      for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {![regexp {^(HB[1-4]xp67|BUFx[0-9]+f?)_ASAP7_75t_([A-Z]+)$} \
+                [[$inst getMaster] getName] -> base vt]} break
+        if {$vt eq "R" && ![dict exists $swapped [$inst getName]]} {
+          set master [[ord::get_db] findMaster ${base}_ASAP7_75t_$swap_vt]
+          if {$master eq "NULL"} {
+            utl::error FLW 764 "ECO: no cell ${base}_ASAP7_75t_$swap_vt for the threshold swap."
+          }
+          $inst swapMaster $master
+          dict set swapped [$inst getName] $base
+        }
+        set input "NULL"
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal]} { set input $iterm }
+        }
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+      }
+    }
+    puts "ECO: [dict size $swapped] RVT delay cells and buffers ahead of $ends hold misses now ${swap_vt}VT"
+    report_worst_slack -max
+    report_worst_slack -min
+  }
   set hold_vt [env_var_or_empty ECO_HOLD_VT]
   if {[info exists ::env(ECO_HOLD_CELLS)]} {
     foreach cell $::env(ECO_HOLD_CELLS) {
