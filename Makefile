@@ -153,7 +153,7 @@ TOP_ECO_REPAIR := $(FLOW_BUILD)/mce_top/results/asap7/mce_top/eco_repair
 TOP_ECO_ROUTE_CORES ?= 11
 TOP_ECO_ARGS = ECO_REROUTE=all ECO_ITERATIONS=200 ECO_HOLD_MARGIN=5 \
 	ECO_HOLD_BUFFER_PERCENT=15 ECO_HOLD_CELLS="HB1xp67 HB2xp67 HB3xp67 HB4xp67" ECO_HOLD_VT=L \
-	ECO_HOLD_SWAP_VT=L ECO_HOLD_PIN_ROUNDS=4
+	ECO_HOLD_SWAP_VT=L ECO_HOLD_CELLS_ONLY=1 ECO_HOLD_PIN_ROUNDS=4
 top-eco-repair: $(TOP_FINAL) $(TOP_GRID)/2_4_floorplan_pdn.odb flow/grid_mesh.py
 	rm -rf $(TOP_ECO_REPAIR) $(FLOW_BUILD)/mce_top/objects/asap7/mce_top/eco_repair \
 	  $(FLOW_BUILD)/mce_top/logs/asap7/mce_top/eco_repair

@@ -172,6 +172,14 @@ if {[env_var_or_empty ECO_REPAIR] ne "0"} {
       unset_dont_use [get_lib_cells */${cell}_ASAP7_75t_[expr {$hold_vt eq "" ? "*" : $hold_vt}]]
     }
   }
+  # ECO_HOLD_CELLS_ONLY=1 bars the plain buffers from hold repair, so that it
+  # uses the delay cells of ECO_HOLD_CELLS alone: on the seventh-pass top,
+  # after the threshold swap, it put 1,382 RVT BUFx2 in chains of about nine
+  # on the pass-through's inputs, 512 of them in the left strip's top 35 um,
+  # and global routing still had 638 congested cells there after 20 rounds.
+  if {[env_var_or_empty ECO_HOLD_CELLS_ONLY] eq "1"} {
+    set_dont_use [get_lib_cells */BUF*]
+  }
   if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
                  -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT) -verbose} message]} {
     # RSZ-0060: the cap was reached; the buffers placed so far stay.
@@ -241,6 +249,9 @@ if {[env_var_or_empty ECO_REPAIR] ne "0"} {
       if {!$added} break
     }
   }
+}
+if {[env_var_or_empty ECO_HOLD_CELLS_ONLY] eq "1"} {
+  unset_dont_use [get_lib_cells */BUF*]
 }
 set_dont_use $::env(DONT_USE_CELLS)
 
