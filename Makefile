@@ -172,9 +172,12 @@ top-eco-repair: $(TOP_FINAL) $(TOP_GRID)/2_4_floorplan_pdn.odb flow/grid_mesh.py
 
 # Last violations by threshold swaps on the routed ECO database
 # (eco_vt.tcl, variant eco_vt): no wire changes, so the flow's finishing
-# steps write the database and GDS again from the swapped cells.
+# steps write the database and GDS again from the swapped cells. A trial on
+# the seventh pass's ECO database (variant eco, sign-off -52.1 ps setup)
+# read -14.4 ps setup after two setup rounds (848 cells to SLVT, SLVT 19.7
+# to 20.6%) and hold -48.1 to -45.9 ps after four hold rounds.
 TOP_ECO_VT := $(FLOW_BUILD)/mce_top/results/asap7/mce_top/eco_vt
-TOP_ECO_VT_ARGS = ECO_VT_ROUNDS=4 ECO_VT_SLVT_CAP=30 ECO_VT_SETUP_MARGIN=5
+TOP_ECO_VT_ARGS = ECO_VT_ROUNDS=4 ECO_VT_HOLD_ROUNDS=4 ECO_VT_SLVT_CAP=30 ECO_VT_SETUP_MARGIN=5
 .PHONY: top-eco-vt
 top-eco-vt: $(TOP_ECO_REPAIR)/6_final.odb flow/scripts/eco_vt.tcl
 	rm -rf $(TOP_ECO_VT) $(FLOW_BUILD)/mce_top/objects/asap7/mce_top/eco_vt \

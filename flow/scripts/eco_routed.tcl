@@ -147,11 +147,14 @@ if {[env_var_or_empty ECO_REPAIR] ne "0"} {
         if {![regexp {^(HB[1-4]xp67|BUFx[0-9]+f?)_ASAP7_75t_([A-Z]+)$} \
                 [[$inst getMaster] getName] -> base vt]} break
         if {$vt eq "R" && ![dict exists $swapped [$inst getName]]} {
-          set master [[ord::get_db] findMaster ${base}_ASAP7_75t_$swap_vt]
-          if {$master eq "NULL"} {
+          set cells [get_lib_cells -quiet */${base}_ASAP7_75t_$swap_vt]
+          if {![llength $cells]} {
             utl::error FLW 764 "ECO: no cell ${base}_ASAP7_75t_$swap_vt for the threshold swap."
           }
-          $inst swapMaster $master
+          # Through the timer (replace_cell), not odb's swapMaster: after
+          # some hundreds of swapMaster calls a timing path query crashed in
+          # the timer's graph (eco_vt.tcl).
+          replace_cell [sta::find_instance [$inst getName]] [lindex $cells 0]
           dict set swapped [$inst getName] $base
         }
         set input "NULL"
