@@ -165,6 +165,9 @@ if {[env_var_or_empty ECO_REPAIR] ne "0"} {
         set net [$input getNet]
       }
     }
+    # The timer drops the extracted parasitics of a net whose cell is
+    # replaced (eco_vt.tcl); the wires are unchanged, so they are read again.
+    eco_read_parasitics
     puts "ECO: [dict size $swapped] RVT delay cells and buffers ahead of $ends hold misses now ${swap_vt}VT"
     report_worst_slack -max
     report_worst_slack -min
