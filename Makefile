@@ -61,14 +61,34 @@ $(SLICE_ECO)/6_final.odb: $(SLICE_FINAL) flow/scripts/eco.tcl
 	  RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=4_9_eco run
 	$(call orfs,mce_slice) FLOW_VARIANT=eco POST_GLOBAL_ROUTE_TCL= do-route do-finish do-gds
 
+# Threshold swaps on the slice's routed ECO database (eco_vt.tcl, variant
+# eco_vt), as on the top: no wire changes, the flow's finishing steps write
+# the database and GDS again.
+SLICE_ECO_VT := $(FLOW_BUILD)/mce_slice/results/asap7/mce_slice/eco_vt
+# The slice's hand-off: its views, sign-off, targets and scan simulation read it.
+SLICE_HANDOFF := $(SLICE_ECO_VT)
+SLICE_ECO_VT_ARGS = ECO_VT_ROUNDS=4 ECO_VT_HOLD_ROUNDS=4 ECO_VT_SLVT_CAP=30 ECO_VT_SETUP_MARGIN=5
+.PHONY: slice-eco-vt
+slice-eco-vt: $(SLICE_ECO_VT)/6_final.odb
+$(SLICE_ECO_VT)/6_final.odb: $(SLICE_ECO)/6_final.odb flow/scripts/eco_vt.tcl
+	rm -rf $(SLICE_ECO_VT) $(FLOW_BUILD)/mce_slice/objects/asap7/mce_slice/eco_vt \
+	  $(FLOW_BUILD)/mce_slice/logs/asap7/mce_slice/eco_vt
+	mkdir -p $(SLICE_ECO_VT) $(FLOW_BUILD)/mce_slice/objects/asap7/mce_slice/eco_vt
+	cp -r $(FLOW_BUILD)/mce_slice/objects/asap7/mce_slice/eco/. $(FLOW_BUILD)/mce_slice/objects/asap7/mce_slice/eco_vt/
+	cp $(SLICE_ECO)/*.sdc $(SLICE_ECO_VT)/
+	$(call orfs,mce_slice) FLOW_VARIANT=eco_vt NUM_CORES=2 ECO_DB=$(SLICE_ECO)/6_final.odb \
+	  ECO_SPEF=$(SLICE_ECO)/6_final.spef $(SLICE_ECO_VT_ARGS) \
+	  RUN_SCRIPT=$(ROOT)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=5_9_eco_vt run
+	$(call orfs,mce_slice) FLOW_VARIANT=eco_vt NUM_CORES=2 do-finish do-gds
+
 # Views of the slice for the top: one session a corner, with the extracted
 # parasitics and without drivers.
 slice-abstract: $(SLICE_VIEWS)/mce_slice.lef
-$(SLICE_VIEWS)/mce_slice.lef: $(SLICE_ECO)/6_final.odb flow/scripts/abstract.tcl
+$(SLICE_VIEWS)/mce_slice.lef: $(SLICE_HANDOFF)/6_final.odb flow/scripts/abstract.tcl
 	mkdir -p $(SLICE_VIEWS)
 	for corner in slow typical fast; do \
 	  $(call orfs,mce_slice) CORNERS=$$corner ABSTRACT_VIEW=1 ABSTRACT_DB=$< \
-	    ABSTRACT_SPEF=$(SLICE_ECO)/6_final.spef VIEW_DIR=$(SLICE_VIEWS) \
+	    ABSTRACT_SPEF=$(SLICE_HANDOFF)/6_final.spef VIEW_DIR=$(SLICE_VIEWS) \
 	    RUN_SCRIPT=$(ROOT)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner run || exit 1; \
 	done
 
@@ -115,27 +135,16 @@ top-route:
 	  RUN_LOG_NAME_STEM=5_1_grt run
 	$(call orfs,mce_top) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# ECO on the routed top (variant eco): the committed grid's M8 and M9 go on
-# the base's routed database in place of its own (flow/grid_mesh.py; no
-# signal is routed above M7, so no wire changes), and the flow's fill and
-# finishing steps run on the result. This is the top's hand-off.
+# ECOs on the routed top. The seventh pass's hand-off (variant eco, run
+# record top_eco_7) put the committed grid's M8 and M9 on the routed base by
+# flow/grid_mesh.py without touching a wire; with the right edge's M5 pair
+# in the committed grid that exchange no longer applies (its check stops on
+# the changed M5), and the timing ECO below, which routes the whole level
+# again on the committed grid, has taken its place.
 TOP_FINAL := $(call results,mce_top)/6_final.odb
-TOP_ECO := $(FLOW_BUILD)/mce_top/results/asap7/mce_top/eco
 TOP_GRID := $(FLOW_BUILD)/mce_top/results/asap7/mce_top/grid
-TOP_ECO_CORES ?= 3
-.PHONY: top-eco top-eco-repair
-top-eco: $(TOP_ECO)/6_final.odb
 $(TOP_FINAL):
 	$(MAKE) --no-print-directory top-gds
-$(TOP_ECO)/6_final.odb: $(TOP_FINAL) $(TOP_GRID)/2_4_floorplan_pdn.odb flow/grid_mesh.py
-	rm -rf $(TOP_ECO) $(FLOW_BUILD)/mce_top/objects/asap7/mce_top/eco $(FLOW_BUILD)/mce_top/logs/asap7/mce_top/eco
-	mkdir -p $(TOP_ECO) $(FLOW_BUILD)/mce_top/objects/asap7/mce_top/eco
-	cp -r $(FLOW_BUILD)/mce_top/objects/asap7/mce_top/base/. $(FLOW_BUILD)/mce_top/objects/asap7/mce_top/eco/
-	cp $(call results,mce_top)/*.sdc $(call results,mce_top)/clock_period.txt $(TOP_ECO)/
-	openroad -exit -no_init -python $(ROOT)/flow/grid_mesh.py $(call results,mce_top)/5_2_route.odb \
-	  $(TOP_GRID)/2_4_floorplan_pdn.odb $(TOP_ECO)/5_2_route.odb
-	$(call orfs,mce_top) FLOW_VARIANT=eco NUM_CORES=$(TOP_ECO_CORES) \
-	  do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 # Timing ECO on the routed top with its extracted parasitics (eco_routed.tcl,
 # variant eco_repair): slew and setup repair, the RVT delay cells and buffers
@@ -154,7 +163,10 @@ TOP_ECO_ROUTE_CORES ?= 11
 TOP_ECO_ARGS = ECO_REROUTE=all ECO_ITERATIONS=200 ECO_HOLD_MARGIN=5 \
 	ECO_HOLD_BUFFER_PERCENT=15 ECO_HOLD_CELLS="HB1xp67 HB2xp67 HB3xp67 HB4xp67" ECO_HOLD_VT=L \
 	ECO_HOLD_SWAP_VT=L ECO_HOLD_CELLS_ONLY=1 ECO_HOLD_PIN_ROUNDS=4
-top-eco-repair: $(TOP_FINAL) $(TOP_GRID)/2_4_floorplan_pdn.odb flow/grid_mesh.py
+.PHONY: top-eco-repair
+top-eco-repair: $(TOP_ECO_REPAIR)/6_final.odb
+$(TOP_ECO_REPAIR)/6_final.odb: $(TOP_FINAL) $(TOP_GRID)/2_4_floorplan_pdn.odb flow/grid_mesh.py \
+	  flow/scripts/eco_routed.tcl
 	rm -rf $(TOP_ECO_REPAIR) $(FLOW_BUILD)/mce_top/objects/asap7/mce_top/eco_repair \
 	  $(FLOW_BUILD)/mce_top/logs/asap7/mce_top/eco_repair
 	mkdir -p $(TOP_ECO_REPAIR) $(FLOW_BUILD)/mce_top/objects/asap7/mce_top/eco_repair
@@ -178,8 +190,11 @@ top-eco-repair: $(TOP_FINAL) $(TOP_GRID)/2_4_floorplan_pdn.odb flow/grid_mesh.py
 # to 20.6%) and hold -48.1 to -45.9 ps after four hold rounds.
 TOP_ECO_VT := $(FLOW_BUILD)/mce_top/results/asap7/mce_top/eco_vt
 TOP_ECO_VT_ARGS = ECO_VT_ROUNDS=4 ECO_VT_HOLD_ROUNDS=4 ECO_VT_SLVT_CAP=30 ECO_VT_SETUP_MARGIN=5
+# The top's hand-off: sign-off, targets and the scan simulation read it.
+TOP_HANDOFF := $(TOP_ECO_VT)
 .PHONY: top-eco-vt
-top-eco-vt: $(TOP_ECO_REPAIR)/6_final.odb flow/scripts/eco_vt.tcl
+top-eco-vt: $(TOP_ECO_VT)/6_final.odb
+$(TOP_ECO_VT)/6_final.odb: $(TOP_ECO_REPAIR)/6_final.odb flow/scripts/eco_vt.tcl
 	rm -rf $(TOP_ECO_VT) $(FLOW_BUILD)/mce_top/objects/asap7/mce_top/eco_vt \
 	  $(FLOW_BUILD)/mce_top/logs/asap7/mce_top/eco_vt
 	mkdir -p $(TOP_ECO_VT) $(FLOW_BUILD)/mce_top/objects/asap7/mce_top/eco_vt
@@ -233,11 +248,11 @@ top-early:
 # Targets that sign-off does not measure, on each level's final database
 TARGETS := $(ROOT)/build/targets
 .PHONY: slice-targets top-targets flat-sta
-SLICE_TARGETS_DB ?= $(SLICE_ECO)/6_final.odb
+SLICE_TARGETS_DB ?= $(SLICE_HANDOFF)/6_final.odb
 slice-targets:
 	openroad -exit -no_init -python $(ROOT)/flow/check_targets.py mce_slice \
 	  $(call results,mce_slice)/2_floorplan.odb $(SLICE_TARGETS_DB)
-TOP_TARGETS_DB ?= $(TOP_ECO)/6_final.odb
+TOP_TARGETS_DB ?= $(TOP_HANDOFF)/6_final.odb
 top-targets:
 	openroad -exit -no_init -python $(ROOT)/flow/check_targets.py mce_top \
 	  $(call results,mce_top)/2_floorplan.odb $(TOP_TARGETS_DB)
@@ -288,14 +303,14 @@ top-gds: slice-gds
 	$(MAKE) --no-print-directory top-route
 	$(call orfs,mce_top) do-finish do-gds
 
-signoff: top-gds top-eco
+signoff: top-gds top-eco-vt
 	status=0; \
 	signoff run signoff/mce_slice.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	signoff run signoff/mce_top.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	for check in slice-check top-check slice-targets top-targets scan-sim xcheck flat-sta; do \
 	  $(MAKE) --no-print-directory $$check \
-	    SCAN_SLICE_NETLIST=$(SLICE_ECO)/6_final.odb \
-	    SCAN_TOP_NETLIST=$(TOP_ECO)/6_final.odb || status=1; \
+	    SCAN_SLICE_NETLIST=$(SLICE_HANDOFF)/6_final.odb \
+	    SCAN_TOP_NETLIST=$(TOP_HANDOFF)/6_final.odb || status=1; \
 	done; \
 	exit $$status
 

@@ -9,8 +9,8 @@ mce_slice,excepted_endpoints,0
 mce_slice,exceptions,2
 mce_slice,hold_slack_ns,-0.027263
 mce_slice,period_ns,0.909
-mce_slice,power_mw,44.2655
-mce_slice,setup_slack_ns,-0.119867
+mce_slice,power_mw,44.2949
+mce_slice,setup_slack_ns,-0.115814
 mce_slice,synth_cells,43816
 mce_slice,timed_endpoints,26920
 mce_slice,wire_length_um,321330
