@@ -98,3 +98,13 @@ top_eco_7,mce_top,eco detailed route,,,,,422,,ECO_REPAIR=0 (the four marker nets
 top_eco_7,mce_top,eco,,,,,,,make top-eco: the committed M8 and M9 (2.0 um M9 at 8 um) put on the routed base by flow/grid_mesh.py; fill and finish; no wire changed
 top_eco_7,mce_top,sign-off,-52.1,-2.15,298,,3,,full --record: SIGNOFF FAIL on LVS (the M2 short) alone; DRC passes; hold -48.8 ps FF; port skew 135.9 ps; slew 151 pins; IR 2.52 / 2.85%; the top's hand-off
 top_eco_7,mce_top,flat timing,-121.2,-22.33,,,,,make flat-sta: func slow hold -24.9 ps; through slice ports setup -7.8 ps and hold +15.6 ps; func fast hold -34.1 ps; shift hold -8.3 / -17.9 ps
+slice_eco_vt,mce_slice,eco,-115.8,-2.31,,,,,make slice-eco-vt: 700 cells to SLVT in four setup rounds and 135 slower in four hold rounds on the third pass's ECO database; no wire changed; SLVT 15.2 to 16.4%; flow extraction
+slice_eco_vt,mce_slice,sign-off,-115.8,-2.29,292,0,0,,full --record: setup 74 endpoints (was 171); hold -6.4 ps SS and -27.3 ps FF; 56 slew pins; port skew 48.6 ps; the slice's hand-off
+top_eco_8,mce_top,eco estimate,0.0,0.00,,,,,make top-eco-repair on the routed base: 956 RVT delay cells and buffers to LVT; hold repair with LVT delay cells alone (237 cells); hold -9.1 ps; all 92809 signal nets to route again
+top_eco_8,mce_top,global route,,,,0,,,whole top on the committed grid (M5 pair at the right edge; flow/grid_mesh.py --whole); 15 rounds; first try with plain buffers allowed in hold repair stopped with 638 congested cells after 20 rounds
+top_eco_8,mce_top,detailed route,,,,,1,,70.2 min on 11 threads; 28709 to 1 violation: the M4 spacing at the output buffer memory's edge; the M2 short is gone
+top_eco_8,mce_top,sign-off,-113.5,-12.33,76,,,,--only slack clocks electrical ir on eco_repair: pt_in_data inputs now miss setup (strip clocks moved by the new clock routes); hold -22.5 ps FF on scan paths; IR 1.49 / 1.59% passes; port skew 160.2 ps
+top_eco_8,mce_top,eco,-66.4,-0.73,,,,,make top-eco-vt: 1669 cells to SLVT in setup rounds (6 taken back), 65 slower in hold rounds (3 taken back); SLVT 19.7 to 21.5%; no wire changed; flow extraction
+top_eco_8,mce_top,sign-off,-66.4,-0.73,56,,1,,full --record on eco_vt: SIGNOFF OPEN (no FAIL); LVS DRC and IR (1.54 / 1.77%) pass; hold -3.4 / -13.3 / -22.5 ps on scan paths; port skew 160.2 ps; slew 128 pins; the top's hand-off
+top_eco_8,mce_top,flat timing,-117.2,-9.29,,,,,make flat-sta: func slow hold -7.8 ps; through slice ports setup -34.7 ps and hold +25.7 ps; func fast hold -31.1 ps; shift hold -3.4 / -22.5 ps
+top_eco_8,mce_top,eco detailed route,,,,,1923,,incremental ECO on eco_vt (variant eco_fix; 590 nets): stopped on DRT-1231 at a scan-enable pin in the first iteration; not adopted

@@ -18,16 +18,16 @@ mce_top,angle_cycles_margin,65
 mce_top,bench_angle_cycles,1294
 mce_top,bench_lanes,1
 mce_top,bench_loop_cycles,33
-mce_top,cell_area_um2,12266.3
+mce_top,cell_area_um2,12335.3
 mce_top,core_area_um2,147081
 mce_top,die_area_um2,150524
 mce_top,excepted_endpoints,508
 mce_top,exceptions,15
-mce_top,hold_slack_ns,-0.048796
+mce_top,hold_slack_ns,-0.022537
 mce_top,max_delays_ns,0.9
 mce_top,period_ns,0.909
-mce_top,power_mw,212.444
-mce_top,setup_slack_ns,-0.052076
+mce_top,power_mw,213.221
+mce_top,setup_slack_ns,-0.066367
 mce_top,synth_cells,70923
 mce_top,timed_endpoints,44248
-mce_top,wire_length_um,865576
+mce_top,wire_length_um,880043

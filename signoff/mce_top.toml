@@ -6,8 +6,8 @@ slice = "build/flow/mce_slice"
 
 [files]
 synth = "build/flow/mce_top/results/asap7/mce_top/base/1_2_yosys.v"
-odb = "build/flow/mce_top/results/asap7/mce_top/eco/6_final.odb"
-gds = "build/flow/mce_top/results/asap7/mce_top/eco/6_final.gds"
+odb = "build/flow/mce_top/results/asap7/mce_top/eco_vt/6_final.odb"
+gds = "build/flow/mce_top/results/asap7/mce_top/eco_vt/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -36,7 +36,7 @@ load_ff = 5
 [[macro]]
 name = "mce_slice"
 lef = "$slice/views/mce_slice.lef"
-gds = "$slice/results/asap7/mce_slice/eco/6_final.gds"
+gds = "$slice/results/asap7/mce_slice/eco_vt/6_final.gds"
 lib = { slow = "$slice/views/mce_slice_slow.lib", typical = "$slice/views/mce_slice_typical.lib", fast = "$slice/views/mce_slice_fast.lib" }
 
 [[macro]]

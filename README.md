@@ -13,9 +13,9 @@ streams the mean out. The top holds four copies of the hardened partition
 
 The routed slice of run `slice_route_3` (ports on the east edge, facing the spine).
 
-![Routed top: four slices round the spine, the output buffer memories at its south end, the row channel between the slice rows](runs/top_eco_7.png)
+![Routed top: four slices round the spine, the output buffer memories at its south end, the row channel between the slice rows](runs/top_eco_8.png)
 
-The routed top of run `top_eco_7` (the seventh pass with the committed M8 and M9 put on).
+The routed top of run `top_eco_8` (the eighth pass: the seventh pass's timing ECO routed again, then threshold swaps).
 
 The design is described in `doc/`: the specification (data flow, arithmetic,
 schedule, resets, floorplan and clocking), the interface (ports, registers,
@@ -28,49 +28,52 @@ die outline that it gives is 475.17 x 316.78 um (3:2). Both levels have been
 through the clock tree and routing at 1.1 GHz at the SS corner, with scan
 flops, clock gates, 5% OCV and the specified uncertainty.
 
-The slice's hand-off is the ECO database (flow variant `eco`) of the third
-pass (run record `slice_route_3`): clock wires cut to 30 um spans, the
-routed slice repaired on its extracted parasitics with its clock groups
-balanced again, and routed once more. It was rebuilt from the committed
-files on a new machine, and its full `signoff run` passes function (bench,
-gatesim, coverage, mutants), equivalence, RTL match, crossings, the layout
-checks, DRC, the LVS trace, power, IR drop and clock-pin slew. It fails
-setup (-119.9 ps at SS on 171 endpoints, 5.1 ns in all), hold (-10.7 ps at
-SS, -27.3 ps at FF), slew on 56 pins and port skew on one register (48.6
-against 45.5 ps). Against the second pass's ECO database (setup -133.2 ps
-on 358 endpoints, hold -156.3 ps) it gains on every slack figure; the cause
-that is left is the clock skew described below.
+The slice's hand-off is the threshold-swapped ECO database (flow variant
+`eco_vt`, `make slice-eco-vt`, run record `slice_eco_vt`) of the third pass
+(run record `slice_route_3`): clock wires cut to 30 um spans, the routed
+slice repaired on its extracted parasitics with its clock groups balanced
+again and routed once more, then cells on the setup misses moved to SLVT
+and cells on the hold misses to slower flavours, without a wire changed.
+Its full `signoff run` passes function (bench, gatesim, coverage,
+mutants), equivalence, RTL match, crossings, the layout checks, DRC, the
+LVS trace, power, IR drop and clock-pin slew. It misses setup (-115.8 ps at
+SS on 74 endpoints, 2.29 ns in all; the third pass's ECO database -119.9 ps
+on 171, 5.10 ns), hold (-6.4 ps at SS, -27.3 ps at FF), slew on 56 pins and
+port skew on one register (48.6 against 45.5 ps); the cause that is left is
+the clock skew described below.
 
-The top's hand-off is the ECO database (flow variant `eco`, `make
-top-eco`, run record `top_eco_7`) of its seventh pass (run record
-`top_route_7`): the fifth pass's synthesis and macro placement, the grid
-that feeds each slice row on its pin line, the sixth pass's clock tree
-with the slices on a branch of their own, and the repair after global
-routing with the combine unit's smoothing select clocked 100 ps earlier,
-the port registers moved or padded towards their mean clock arrival (the
-step's window round left out) and hold repair with the kit's delay cells;
-the flow's detailed routing left three markers, one of them an M2 short.
-The ECO puts the committed grid's M8 and M9 on the routed database
-(`flow/grid_mesh.py`), since the seventh pass was routed on M9 straps 6.0
-um wide and the kit's deck allows 2.0 um; no wire changes. The routed
-database was built with the committed flow at commit 49bd1a7 (the grid as
-committed at 6b131dd), and the ECO with the committed files.
+The top's hand-off is the eighth pass's database (flow variant `eco_vt`,
+`make top-eco-vt`, run record `top_eco_8`), built on the seventh pass's
+routed base (run record `top_route_7`: the fifth pass's synthesis and
+macro placement, the grid that feeds each slice row on its pin line, the
+sixth pass's clock tree with the slices on a branch of their own, and the
+repair after global routing with the combine unit's smoothing select
+clocked earlier). `make top-eco-repair` repairs that routed base on its
+extracted parasitics (setup, slew, the RVT delay cells ahead of hold misses
+made LVT, hold with LVT delay cells alone), puts the committed grid on the
+repaired placement (`flow/grid_mesh.py --whole`; the grid now has one more
+M5 pair at the core's right edge) and routes the whole top again: detailed
+routing converged to one marker, the M4 spacing at an output buffer
+memory's edge that every pass has had. `make top-eco-vt` then moves cells
+on the setup misses to SLVT and cells on the hold misses to slower
+flavours, without a wire changed. The routed base was built with the
+committed flow at commit 49bd1a7 and the timing ECO at commit bcea98f;
+the committed script has changed since in how it swaps thresholds (run
+record `top_eco_8`).
 
-Its full `signoff run` with `--record` passes function (bench, gatesim,
-coverage, mutants), structure, crossings, equivalence, the RTL match, the
-macros, placement, grid, parasitics, corners, power, DRC and the
-constraint checks, as the fifth pass's ECO did. Against that ECO (the hand-off until
-this pass), setup is -52.1 ps at SS on 197 endpoints (2.15 ns; was -162.6
-ps on 766, 39.54 ns), the IR drop 2.52% on VDD and 2.85% on VSS (was 6.68
-and 6.73%); hold is worse, -48.8 ps at FF on 298 endpoints (was -9.2 ps on
-22), all on the pass-through's first stage and the beamformer input, whose
-registers are clocked about 155 ps after the input budget's reference at
-FF; so are slew (151 pins, was 110), port skew (135.9 ps, was 98.7) and
-one clock pin's slew at TT (78.5 ps against 60). LVS fails on the M2 short
-that routing left. Routing those nets again in the router's incremental
-mode did not converge, and the timing ECO on this database (setup to the
-ECO estimate's zero, hold to -22.3 ps) stopped in detailed routing on
-DRT-1231 (`make top-eco-repair`, run record `top_eco_7`).
+Its full `signoff run` with `--record` is OPEN, no longer FAIL: 23 checks
+pass, now with LVS (the seventh pass's M2 short is gone), DRC and the static
+IR drop (1.54% on VDD and 1.77% on VSS against 2%; was 2.52 and 2.85%),
+along with function (bench, gatesim, coverage, mutants), structure,
+crossings, equivalence, the RTL match, the macros, placement, grid,
+parasitics, corners, power (213.2 mW) and the constraint checks. Against
+the seventh pass's ECO database, setup is worse, -66.4 ps at SS on 44
+endpoints (0.73 ns; was -52.1 ps on 197, 2.15 ns), and hold better, -3.4,
+-13.3 and -22.5 ps at SS, TT and FF (was -38.4, -43.6 and -48.8 ps), on 56
+scan paths at FF; slew misses on 128 pins (151), port skew is 160.2 ps
+(135.9) and two clock pins' slew at TT 108.4 ps against 60 (one at 78.5).
+Open besides: routing (one M4 marker), size and levels (the slice's run is
+OPEN).
 
 The shift mode's constraints hold both resets at their inactive level by
 case analysis, as the scan protocol and the scan shift simulation do;
@@ -94,29 +97,28 @@ misses and why:
   skew at sign-off, so the committed flow does not use it. Keeping logic
   out of the pocket behind `u_acc_q` took setup at global route from -176
   to -151 ps (`slice_memory_pocket`); it is not used either.
-- The top's timing. The pass-through's and beamformer input's first-stage
-  registers are clocked after the port registers' mean and after the input
-  budget's reference register (at FF, `u_passthrough.stage_data[217]` at
-  579.0 ps against 422.7 ps), so their input paths cannot meet hold at FF
-  and setup at SS with delay cells alone: on the hand-off they miss hold by
-  up to 48.8 ps with 32.7 ps of setup slack left at SS (run record
-  `top_route_7`). The cure is the port registers' clocks: the port-skew step
-  at global route found no earlier net within 16 um for the latest leaf
-  (`u_passthrough.out_data`), and the window round that would pad the rest
-  up to it left the placement unusable. Setup (-52.1 ps) is spread over
-  the correction unit's lanes; the fifth pass's worst paths (the combine
-  unit, -162.6 ps) are gone with the early smoothing select and the sixth
-  pass's tree. The hop's slew pins (up to 775 ps) lie on buffers that
-  global placement put in the row channel.
-- The top's IR drop on the hand-off, 2.52% on VDD and 2.85% on VSS: with the
-  slice rows fed on their pin line, the worst drop lies in the edge strips,
-  where the pass-through's port registers and their clock pad cells sit;
-  the strip is fed through its last M5 strap between M6 crossings 10.8 um
-  apart (run record `top_route_7`). A denser M5 and M6 grid in the strips
-  needs the floorplan again.
-- The top's routing: one M2 short (LVS) and two spacing markers that the
-  router left; routing those nets again on the routed database did not
-  converge.
+- The top's timing. On the seventh pass the pass-through's first-stage
+  registers were clocked 156 ps after the input budget's reference
+  register at FF, and missed hold by up to 48.8 ps with 32.7 ps of setup
+  slack left at SS. The eighth pass's ECO made their RVT delay cells LVT
+  and added LVT delay cells, and then routed the whole top again; the new
+  clock routes put those registers 25 ps before the reference at SS, so
+  the delay cells became surplus (-113.5 ps setup on 315 inputs before
+  the threshold swaps, run record `top_eco_8`). After the swaps the worst
+  setup path is the combine unit's low half behind a delay cell that hold
+  repair put on the smoothing select's net, and the hold misses left are
+  scan paths between pass-through output registers. The global-route
+  estimate of the clock nets carries 1 to 3 fF where extraction reads 5
+  to 15 fF (the first stage's leaf buffer 401.6 ps at FF against 577.8 ps
+  extracted), so the repairs before detailed routing cannot set the strip
+  registers' clocks; the surplus cells want taking out on the routed
+  database, in the router's incremental mode. The hop's slew pins (up to
+  679 ps) lie on buffers that global placement put in the row channel.
+- The top's port skew (160.2 ps at SS on the routed ECO database against
+  45.5 ps) and one clock pin's slew at TT: the output strip's registers
+  came later again with the new clock routes.
+- The top's routing: one M4 spacing marker at the edge of an output buffer
+  memory, left by every pass.
 - The top has 70,929 cells after synthesis, over the 48,000 that the size
   check allows for the specification's planned 32,000, and the slice 43,816
   against its 26,000 estimate.
@@ -134,21 +136,21 @@ misses and why:
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock at SS, slice | 909 ps | ECO database: setup -119.9 ps, hold -10.7 ps (second pass: -133.2 / -156.3 ps) | `slice_route_3` sign-off (`slice_route_2`) |
-| clock at SS, top | 909 ps | ECO database: setup -52.1 ps (2.15 ns), hold -38.4 ps, FF -48.8 ps (fifth pass's ECO: -162.6 / -4.1 / -9.2 ps) | `top_eco_7` sign-off (`top_eco`) |
+| clock at SS, slice | 909 ps | threshold-swapped ECO database: setup -115.8 ps (2.29 ns), hold -6.4 ps, FF -27.3 ps (third pass's ECO: -119.9 / -10.7 / -27.3 ps) | `slice_eco_vt` sign-off (`slice_route_3`) |
+| clock at SS, top | 909 ps | eighth pass: setup -66.4 ps (0.73 ns), hold -3.4 ps, FF -22.5 ps (seventh pass's ECO: -52.1 / -38.4 / -48.8 ps) | `top_eco_8` sign-off (`top_eco_7`) |
 | angle period | at most 1,103 + 256/LANES = 1,359 | 1,294 cycles (LANES = 1) | bench `test=workload` |
 | displacement loop | at most 36 cycles | 33 cycles | bench `test=workload` |
 | slice cells | about 26,000 | 43,816 after synthesis, 57,357 routed | `slice_route_3` |
-| top cells | about 16,000 (limit 32,000, 1.5 times) | 70,929 after synthesis, 91,917 routed (open) | `top_eco_7` |
+| top cells | about 16,000 (limit 32,000, 1.5 times) | 70,929 after synthesis, 92,654 routed (open) | `top_eco_8` |
 | slice start utilisation | 51% | 51.00% | `slice_place_5` |
 | outline | 3:2 | 475.17 x 316.78 um (RTL freeze) | `top_route_5` |
-| SLVT share | at most 35% | 15.2% slice, 19.7% top (routed) | `slice_route_3`, `top_eco_7` |
-| static IR drop, slice | 1.0% | passes the sign-off's bar | `slice_route_3` sign-off |
-| static IR drop, top | 2.0% | 2.52% VDD, 2.85% VSS (open; fifth pass's ECO 6.68 / 6.73%) | `top_eco_7` sign-off |
+| SLVT share | at most 35% | 16.3% slice, 21.5% top (routed) | `slice_eco_vt`, `top_eco_8` |
+| static IR drop, slice | 1.0% | passes the sign-off's bar | `slice_eco_vt` sign-off |
+| static IR drop, top | 2.0% | 1.54% VDD, 1.77% VSS (seventh pass's ECO 2.52 / 2.85%) | `top_eco_8` sign-off |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `make ci` |
-| mutants caught | 26 of 30, 14 of 20 | slice 26 and 18, top 30 and 20 | `slice_route_3` sign-off, `make ci` |
-| DRC, LVS trace, slice | sign-off | pass | `slice_route_3` sign-off |
-| DRC, LVS trace, top | sign-off | DRC passes; LVS fails on one M2 short; three router markers left (open under routing) | `top_eco_7` sign-off |
+| mutants caught | 26 of 30, 14 of 20 | slice 26 and 18, top 30 and 20 | `slice_eco_vt` sign-off, `make ci` |
+| DRC, LVS trace, slice | sign-off | pass | `slice_eco_vt` sign-off |
+| DRC, LVS trace, top | sign-off | pass; one router marker left (open under routing) | `top_eco_8` sign-off |
 
 The figures come from the run records in `runs/` at the commit that added
 them; `runs/runs.csv` lists every run and `runs/signoff.csv` the figures of
@@ -193,11 +195,12 @@ sign-off, `make slice-gds` and `make top-gds` build each level to GDS, and
 scripts (`flow/check_floorplan.py`, `flow/check_targets.py`), the scan shift
 simulation (`make scan-sim`), the four-state reset check (`make xcheck`) and
 flat timing across the hierarchy in sta (`make flat-sta`). It takes hours
-and is not part of CI. `make top-eco` puts the committed grid's M8 and M9 on
-the routed top (`flow/grid_mesh.py`, run record `top_eco_7`); `make
-signoff` runs it after the routed base, and its database is the top's
-hand-off. `make top-eco-repair` repairs the routed top on its extracted
-parasitics and routes the changed nets again (`flow/scripts/eco_routed.tcl`);
-it stopped in detailed routing on this pass.
+and is not part of CI. `make top-eco-repair` repairs the routed top on its
+extracted parasitics and routes it again on the committed grid
+(`flow/scripts/eco_routed.tcl`, `flow/grid_mesh.py --whole`), and `make
+top-eco-vt` and `make slice-eco-vt` swap thresholds on a routed database
+(`flow/scripts/eco_vt.tcl`); `make signoff` runs them after the routed
+levels, and the results of the last two are the hand-offs (run records
+`top_eco_8`, `slice_eco_vt`).
 `make top-clock-derate` reports the share of the clock paths' derate in a
 routed level's worst slacks.
