@@ -175,6 +175,18 @@ if {[catch {
     sta::redirect_file_end
     set out [open $report a]
   }
+  # The worst path through a slice port, which the five above may not hold.
+  # The search frees its paths at the next search, so it is searched again.
+  foreach {kind side} {setup max hold min} {
+    puts $out "\nWorst $kind path through a slice port"
+    set ends [find_timing_paths -path_delay $side -through $boundary -sort_by_slack \
+                -group_path_count 1 -endpoint_path_count 1]
+    close $out
+    sta::redirect_file_append_begin $report
+    sta::report_path_ends [lrange $ends 0 0]
+    sta::redirect_file_end
+    set out [open $report a]
+  }
 
   # Clock pin slew
   if {![llength $clock_limits]} {

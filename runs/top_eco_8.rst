@@ -213,10 +213,17 @@ this run and of the slice's run:
 The worst setup paths are inside the slices (``u_apply.read_buffer`` to
 ``u_apply.g_pair[0].step_word[15]``, the slice's own -115.8 ps), the worst
 hold paths at both corners inside the slices as well
-(``u_corr.reference_hold[191]``). A path
-through a slice port misses setup at SS by 34.7 ps (the seventh pass's
-ECO: 7.8 ps); the report does not print the paths through slice ports, so
-which port it is was not read. ``make scan-sim-top`` on
+(``u_corr.reference_hold[191]``). The worst
+path through a slice port misses setup at SS by 34.7 ps (the seventh
+pass's ECO: 7.8 ps); ``flow/flat_sta.tcl`` now prints that path too, and
+it is the core reset: ``u_core_reset.stage_2`` through the top's reset
+buffers into ``u_slice_2`` and its ``_77597_`` (OA211x2, 183.9 ps) to
+``u_apply.read_buffer``, launched 798.3 ps and captured 701.1 ps into the
+tree (the slice's own TT setup miss is on the same register, from its
+``rst_core_n`` port). The worst hold path through a slice port at FF
+(-9.5 ps) runs from the distributor's port register
+``u_distributor.g_slice[0].port[41]`` (clocked at 404.9 ps) to
+``u_slice_0/u_input.link_data[41]`` (508.9 ps). ``make scan-sim-top`` on
 ``eco_vt/6_final.odb`` with the slice's ``eco_vt`` passed all 12 chains
 (5,133 s).
 
