@@ -28,7 +28,8 @@
 # clock_port_skew.tcl), ECO_CONGESTION_ITERATIONS (global routing's rounds;
 # changed only), ECO_ROUTE_END_ITERATION (detailed routing's last; changed
 # only), ECO_DRC_REPORT (the router's markers on ECO_DB, whose signal nets
-# are routed again; changed only).
+# are routed again; changed only), ECO_REROUTE_NETS (a file of more nets
+# to route again, flow/edge_pins.py; changed only).
 # Output: with changed, 5_2_route.odb and 5_1_grt.sdc of the running flow
 # variant, for the flow's fill and finishing steps; with all, 4_cts.odb and
 # 4_cts.sdc, for its routing steps.
@@ -330,6 +331,28 @@ if {$reroute_all} {
     if {![info exists pins_before($name)] || $pins_before($name) != [eco_net_pins $net]} {
       set touched_net($name) 1
     }
+  }
+  # ECO_REROUTE_NETS: a file of more nets to route again, one a line, first
+  # field the net's name (flow/edge_pins.py writes the nets whose wires meet
+  # a pin in a first-iteration worker box that holds none of its access
+  # points; the incremental router stops on DRT-1231 at such a pin).
+  set listed 0
+  if {[env_var_or_empty ECO_REROUTE_NETS] ne ""} {
+    set listing [open $::env(ECO_REROUTE_NETS)]
+    foreach line [split [read $listing] "\n"] {
+      if {[string trim $line] eq "" || [string index $line 0] eq "#"} continue
+      set name [lindex [split $line "\t"] 0]
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        utl::error FLW 765 "ECO: net $name of $::env(ECO_REROUTE_NETS) is not in the database."
+      }
+      if {![info exists touched_net([$net getName])]} {
+        set touched_net([$net getName]) 1
+        incr listed
+      }
+    }
+    close $listing
+    puts "ECO: $listed more nets from $::env(ECO_REROUTE_NETS)"
   }
   # The signal nets of the router's markers left on the routed database
   # (ECO_DRC_REPORT, its 5_route_drc.rpt) are routed again as well: the
