@@ -214,28 +214,30 @@ $(TOP_ECO_VT)/6_final.odb: $(TOP_ECO_REPAIR)/6_final.odb flow/scripts/eco_vt.tcl
 # flow/edge_pins.py lists are routed again as well: without them the first
 # iteration stopped on DRT-1231 at a pin whose wire meets it in a box
 # without its access points, twice at the same pin (run record top_eco_9).
-TOP_ECO_FIX := $(FLOW_BUILD)/mce_top/results/asap7/mce_top/eco_fix
+TOP_ECO_FIX_VARIANT ?= eco_fix
+TOP_ECO_FIX := $(FLOW_BUILD)/mce_top/results/asap7/mce_top/$(TOP_ECO_FIX_VARIANT)
 TOP_ECO_FIX_ARGS = ECO_REROUTE=changed ECO_ITERATIONS=50 ECO_HOLD_MARGIN=5 \
 	ECO_HOLD_BUFFER_PERCENT=5 ECO_HOLD_CELLS="HB1xp67 HB2xp67 HB3xp67 HB4xp67" ECO_HOLD_VT=L \
-	ECO_HOLD_CELLS_ONLY=1 ECO_HOLD_PIN_ROUNDS=2 ECO_CONGESTION_ITERATIONS=10 ECO_ROUTE_END_ITERATION=30
+	ECO_HOLD_CELLS_ONLY=1 ECO_HOLD_PIN_ROUNDS=2 ECO_CONGESTION_ITERATIONS=10 ECO_ROUTE_END_ITERATION=30 \
+	ECO_NEW_NET_ESTIMATE=1
 .PHONY: top-eco-fix
 top-eco-fix: $(TOP_ECO_FIX)/6_final.odb
 $(TOP_ECO_FIX)/6_final.odb: $(TOP_ECO_VT)/6_final.odb flow/scripts/eco_routed.tcl flow/edge_pins.py \
 	  flow/db_guides.py
-	rm -rf $(TOP_ECO_FIX) $(FLOW_BUILD)/mce_top/objects/asap7/mce_top/eco_fix \
-	  $(FLOW_BUILD)/mce_top/logs/asap7/mce_top/eco_fix
-	mkdir -p $(TOP_ECO_FIX) $(FLOW_BUILD)/mce_top/objects/asap7/mce_top/eco_fix
-	cp -r $(FLOW_BUILD)/mce_top/objects/asap7/mce_top/eco_vt/. $(FLOW_BUILD)/mce_top/objects/asap7/mce_top/eco_fix/
+	rm -rf $(TOP_ECO_FIX) $(FLOW_BUILD)/mce_top/objects/asap7/mce_top/$(TOP_ECO_FIX_VARIANT) \
+	  $(FLOW_BUILD)/mce_top/logs/asap7/mce_top/$(TOP_ECO_FIX_VARIANT)
+	mkdir -p $(TOP_ECO_FIX) $(FLOW_BUILD)/mce_top/objects/asap7/mce_top/$(TOP_ECO_FIX_VARIANT)
+	cp -r $(FLOW_BUILD)/mce_top/objects/asap7/mce_top/eco_vt/. $(FLOW_BUILD)/mce_top/objects/asap7/mce_top/$(TOP_ECO_FIX_VARIANT)/
 	cp $(TOP_ECO_VT)/*.sdc $(TOP_ECO_VT)/clock_period.txt $(TOP_ECO_FIX)/
 	openroad -exit -no_init -python $(ROOT)/flow/edge_pins.py $(TOP_ECO_VT)/6_final.odb \
 	  $(TOP_ECO_FIX)/edge_nets.txt
 	openroad -exit -no_init -python $(ROOT)/flow/db_guides.py $(TOP_ECO_VT)/6_final.odb \
 	  $(TOP_ECO_FIX)/route_kept.guide
-	$(call orfs,mce_top) FLOW_VARIANT=eco_fix NUM_CORES=$(TOP_ECO_ROUTE_CORES) ECO_DB=$(TOP_ECO_VT)/6_final.odb \
+	$(call orfs,mce_top) FLOW_VARIANT=$(TOP_ECO_FIX_VARIANT) NUM_CORES=$(TOP_ECO_ROUTE_CORES) ECO_DB=$(TOP_ECO_VT)/6_final.odb \
 	  ECO_SPEF=$(TOP_ECO_VT)/6_final.spef ECO_GUIDES=$(TOP_ECO_FIX)/route_kept.guide \
 	  ECO_REROUTE_NETS=$(TOP_ECO_FIX)/edge_nets.txt $(TOP_ECO_FIX_ARGS) \
 	  RUN_SCRIPT=$(ROOT)/flow/scripts/eco_routed.tcl RUN_LOG_NAME_STEM=4_9_eco run
-	$(call orfs,mce_top) FLOW_VARIANT=eco_fix NUM_CORES=$(TOP_ECO_ROUTE_CORES) \
+	$(call orfs,mce_top) FLOW_VARIANT=$(TOP_ECO_FIX_VARIANT) NUM_CORES=$(TOP_ECO_ROUTE_CORES) \
 	  do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 # The committed grid on the base's floorplan (variant grid), for the M8 and

@@ -29,7 +29,8 @@
 # changed only), ECO_ROUTE_END_ITERATION (detailed routing's last; changed
 # only), ECO_DRC_REPORT (the router's markers on ECO_DB, whose signal nets
 # are routed again; changed only), ECO_REROUTE_NETS (a file of more nets
-# to route again, flow/edge_pins.py; changed only).
+# to route again, flow/edge_pins.py; changed only), ECO_NEW_NET_ESTIMATE
+# (1: new and changed nets timed on the placement estimate).
 # Output: with changed, 5_2_route.odb and 5_1_grt.sdc of the running flow
 # variant, for the flow's fill and finishing steps; with all, 4_cts.odb and
 # 4_cts.sdc, for its routing steps.
@@ -42,6 +43,17 @@ proc eco_read_parasitics {} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(ECO_SPEF)
   }
+}
+# ECO_NEW_NET_ESTIMATE=1: the placement estimate goes in first, so that a net
+# that the repair creates or changes is timed on its estimate; the extracted
+# parasitics then replace it on every other net. Without it such a net has
+# no wire at all in the timer (EST-0027, wire load models): on the eighth-
+# pass top slew repair put BUFx2 cells on hop nets that then read 50 fF
+# routed, and setup went from -66.4 to -187.3 ps at sign-off (run record
+# top_eco_9).
+if {[env_var_or_empty ECO_NEW_NET_ESTIMATE] eq "1"} {
+  source $::env(LAYER_PARASITICS_FILE)
+  estimate_parasitics -placement
 }
 # The parasitics go in before the constraints: the port budgets' reference
 # register is the one nearest the mean clock arrival when the SDC is read,
