@@ -29,8 +29,8 @@
 # changed only), ECO_ROUTE_END_ITERATION (detailed routing's last; changed
 # only), ECO_DRC_REPORT (the router's markers on ECO_DB, whose signal nets
 # are routed again; changed only), ECO_REROUTE_NETS (a file of more nets
-# to route again, flow/edge_pins.py; changed only), ECO_NEW_NET_ESTIMATE
-# (1: new and changed nets timed on the placement estimate).
+# to route again, flow/edge_pins.py; changed only), ECO_SLEW_REPAIR (0:
+# no slew repair).
 # Output: with changed, 5_2_route.odb and 5_1_grt.sdc of the running flow
 # variant, for the flow's fill and finishing steps; with all, 4_cts.odb and
 # 4_cts.sdc, for its routing steps.
@@ -43,17 +43,6 @@ proc eco_read_parasitics {} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(ECO_SPEF)
   }
-}
-# ECO_NEW_NET_ESTIMATE=1: the placement estimate goes in first, so that a net
-# that the repair creates or changes is timed on its estimate; the extracted
-# parasitics then replace it on every other net. Without it such a net has
-# no wire at all in the timer (EST-0027, wire load models): on the eighth-
-# pass top slew repair put BUFx2 cells on hop nets that then read 50 fF
-# routed, and setup went from -66.4 to -187.3 ps at sign-off (run record
-# top_eco_9).
-if {[env_var_or_empty ECO_NEW_NET_ESTIMATE] eq "1"} {
-  source $::env(LAYER_PARASITICS_FILE)
-  estimate_parasitics -placement
 }
 # The parasitics go in before the constraints: the port budgets' reference
 # register is the one nearest the mean clock arrival when the SDC is read,
@@ -125,7 +114,18 @@ if {!$reroute_all} {
 # markers (ECO_DRC_REPORT) alone: with the repair, the seventh pass's
 # detailed routing stopped on DRT-1231 in its third iteration.
 if {[env_var_or_empty ECO_REPAIR] ne "0"} {
-  repair_design -verbose
+  # ECO_SLEW_REPAIR=0 leaves slew repair out. The timer sees a net that the
+  # repair creates without any wire (EST-0027, wire load models), so slew
+  # repair sizes its buffers for pin loads alone: on the eighth-pass top it
+  # put BUFx2 cells on the pass-through hop's long nets that drive 50 fF
+  # routed, and sign-off's setup went from -66.4 to -187.3 ps (run record
+  # top_eco_9). Reading the placement estimate before the extracted
+  # parasitics, so that such nets are timed on it, stopped the repair on
+  # EST-0104 (inconsistent parasitics state) with the incremental global
+  # route started.
+  if {[env_var_or_empty ECO_SLEW_REPAIR] ne "0"} {
+    repair_design -verbose
+  }
   repair_timing -setup -repair_tns 100 -max_iterations $::env(ECO_ITERATIONS) -verbose
   # Hold repair with the flow's cells alone put 10,045 buffers of BUFx2 size
   # on the fourth-pass top and stopped at its cap with -78.9 ps left; the
