@@ -104,7 +104,10 @@ top_eco_8,mce_top,eco estimate,0.0,0.00,,,,,make top-eco-repair on the routed ba
 top_eco_8,mce_top,global route,,,,0,,,whole top on the committed grid (M5 pair at the right edge; flow/grid_mesh.py --whole); 15 rounds; first try with plain buffers allowed in hold repair stopped with 638 congested cells after 20 rounds
 top_eco_8,mce_top,detailed route,,,,,1,,70.2 min on 11 threads; 28709 to 1 violation: the M4 spacing at the output buffer memory's edge; the M2 short is gone
 top_eco_8,mce_top,sign-off,-113.5,-12.33,76,,,,--only slack clocks electrical ir on eco_repair: pt_in_data inputs now miss setup (strip clocks moved by the new clock routes); hold -22.5 ps FF on scan paths; IR 1.49 / 1.59% passes; port skew 160.2 ps
-top_eco_8,mce_top,eco,-66.4,-0.73,,,,,make top-eco-vt: 1669 cells to SLVT in setup rounds (6 taken back), 65 slower in hold rounds (3 taken back); SLVT 19.7 to 21.5%; no wire changed; flow extraction
+top_eco_8,mce_top,eco,-66.4,-0.73,,,,,make top-eco-vt: 1669 cells to SLVT in setup rounds (6 taken back); 65 slower in hold rounds (3 taken back); SLVT 19.7 to 21.5%; no wire changed; flow extraction
 top_eco_8,mce_top,sign-off,-66.4,-0.73,56,,1,,full --record on eco_vt: SIGNOFF OPEN (no FAIL); LVS DRC and IR (1.54 / 1.77%) pass; hold -3.4 / -13.3 / -22.5 ps on scan paths; port skew 160.2 ps; slew 128 pins; the top's hand-off
 top_eco_8,mce_top,flat timing,-117.2,-9.29,,,,,make flat-sta: func slow hold -7.8 ps; through slice ports setup -34.7 ps and hold +25.7 ps; func fast hold -31.1 ps; shift hold -3.4 / -22.5 ps
 top_eco_8,mce_top,eco detailed route,,,,,1923,,incremental ECO on eco_vt (variant eco_fix; 590 nets): stopped on DRT-1231 at a scan-enable pin in the first iteration; not adopted
+top_eco_9,mce_top,eco estimate,-13.0,-0.03,,,,,make top-eco-fix (variant eco_fix) on the eighth pass's hand-off: 91 slew buffers; 24 cells resized; 179 LVT delay cells; hold +0.05 ps; new nets timed without wires
+top_eco_9,mce_top,eco detailed route,,,,,1,,incremental: 2151 nets routed again (295 changed cells' nets and 1561 of the 1566 that flow/edge_pins.py lists); 58.0 min on 11 threads; 14538 to 1 violation (the M4 SRAM-edge marker); earlier tries stopped on DRT-1231
+top_eco_9,mce_top,sign-off timing,-187.3,-1.09,2,,1,,--only slack clocks electrical routing on eco_fix: hold FF -2.0 ps; slew 47 pins; port skew 152.9 ps; setup worse through BUFx2 slew buffers on hop nets (wire42355 50.1 fF); not a hand-off

@@ -79,7 +79,8 @@ Sign-off's timing and electrical checks (--only)
 ------------------------------------------------
 
 ``signoff run`` with ``--only slack,clocks,electrical,routing`` on
-``eco_fix/6_final.odb`` (PARTIAL):
+``eco_fix/6_final.odb``, from a copy of ``signoff/mce_top.toml`` with
+absolute paths and without the open items' list, so its verdict reads FAIL:
 
 .. code-block:: text
 
@@ -89,6 +90,9 @@ Sign-off's timing and electrical checks (--only)
   hold  FF          -2.0 ps, 2 endpoints (pt_in_data[143])          -22.5 ps, 56 endpoints
   slew over 320 ps  47 pins at SS, 23 at TT, 13 at FF               128 at SS, 46 at TT, 40 at FF
                     (worst place28969/A 765.7 ps)                   (worst place29003/A 678.8 ps)
+  port skew SS      152.9 ps on 572 of 1,348 port registers         160.2 ps on 572
+  clock-pin slew    108.3 ps at TT on 2 pins (out_data[300]/CLK)    108.4 ps at TT on 2 pins
+  routing           1 marker, the M4 spacing at the SRAM edge       the same
 
 Hold is nearly met and the slew misses are a third of what they were, but
 setup is worse: the worst paths are the pass-through hop

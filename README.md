@@ -114,6 +114,12 @@ misses and why:
   registers' clocks; the surplus cells want taking out on the routed
   database, in the router's incremental mode. The hop's slew pins (up to
   679 ps) lie on buffers that global placement put in the row channel.
+  The incremental mode now converges on the top (run record `top_eco_9`:
+  2,151 nets routed again, the clock nets' wires kept, 58 minutes to the
+  one M4 marker): hold came to -2.0 ps at FF and slew to 47 pins, but its
+  slew repair had sized buffers for hop nets that the timer saw without a
+  wire, and setup went to -187.3 ps, so that database is not the
+  hand-off.
 - The top's port skew (160.2 ps at SS on the routed ECO database against
   45.5 ps) and one clock pin's slew at TT: the output strip's registers
   came later again with the new clock routes.
@@ -202,5 +208,11 @@ top-eco-vt` and `make slice-eco-vt` swap thresholds on a routed database
 (`flow/scripts/eco_vt.tcl`); `make signoff` runs them after the routed
 levels, and the results of the last two are the hand-offs (run records
 `top_eco_8`, `slice_eco_vt`).
+`make top-eco-fix` repairs the top's hand-off in the router's incremental
+mode: only the nets whose pins changed are routed again, with the nets
+that `flow/edge_pins.py` lists (wires that meet a pin in a router box
+without its access points, where the router otherwise stops on DRT-1231)
+and the global routes kept on the database (`flow/db_guides.py`); its
+result is not a hand-off (run record `top_eco_9`).
 `make top-clock-derate` reports the share of the clock paths' derate in a
 routed level's worst slacks.
