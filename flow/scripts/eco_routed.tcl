@@ -30,7 +30,7 @@
 # only), ECO_DRC_REPORT (the router's markers on ECO_DB, whose signal nets
 # are routed again; changed only), ECO_REROUTE_NETS (a file of more nets
 # to route again, flow/edge_pins.py; changed only), ECO_SLEW_REPAIR (0:
-# no slew repair).
+# no slew repair), ECO_SETUP_ARGS (more arguments for setup repair).
 # Output: with changed, 5_2_route.odb and 5_1_grt.sdc of the running flow
 # variant, for the flow's fill and finishing steps; with all, 4_cts.odb and
 # 4_cts.sdc, for its routing steps.
@@ -126,7 +126,13 @@ if {[env_var_or_empty ECO_REPAIR] ne "0"} {
   if {[env_var_or_empty ECO_SLEW_REPAIR] ne "0"} {
     repair_design -verbose
   }
-  repair_timing -setup -repair_tns 100 -max_iterations $::env(ECO_ITERATIONS) -verbose
+  # ECO_SETUP_ARGS: more arguments for setup repair. Without slew repair
+  # ahead of it, setup repair on the eighth-pass top stopped on RSZ-0074 (no
+  # buffer tree from the read guides for one net) in a buffering move; with
+  # slew repair the same net gave only the warning RSZ-0075, and no buffer
+  # was added by setup repair (run record top_eco_9).
+  repair_timing -setup -repair_tns 100 -max_iterations $::env(ECO_ITERATIONS) -verbose \
+    {*}[env_var_or_empty ECO_SETUP_ARGS]
   # Hold repair with the flow's cells alone put 10,045 buffers of BUFx2 size
   # on the fourth-pass top and stopped at its cap with -78.9 ps left; the
   # kit's delay cells (HB1xp67 to HB4xp67), which the flow's list bars with
