@@ -110,6 +110,10 @@ the ECO the repair then stopped on EST-0104 (inconsistent parasitics
 state) once the incremental global route had started. ``make top-eco-fix``
 now leaves slew repair out (``ECO_SLEW_REPAIR=0``); setup repair, which
 resized cells and swapped pins here and added none, and hold repair stay.
+The first run so stopped in setup repair on RSZ-0074 (no buffer tree from
+the read guides for ``u_combine.high_carry_q[23]``'s net; with slew repair
+ahead of it the same net had given only the warning RSZ-0075), so setup
+repair now runs without its buffering moves (``ECO_SETUP_ARGS=-skip_buffering``).
 
 Layout
 ------
