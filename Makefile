@@ -214,12 +214,17 @@ $(TOP_ECO_VT)/6_final.odb: $(TOP_ECO_REPAIR)/6_final.odb flow/scripts/eco_vt.tcl
 # flow/edge_pins.py lists are routed again as well: without them the first
 # iteration stopped on DRT-1231 at a pin whose wire meets it in a box
 # without its access points, twice at the same pin (run record top_eco_9).
+# Slew repair is left out, since it sizes buffers for nets that the timer
+# sees without a wire (setup -187.3 ps on the first run), and setup repair
+# runs without its buffering and buffer-removal moves: without slew repair
+# the first stopped on RSZ-0074 and the second crashed (signal 11 in the
+# buffer-removal move's slew estimate), both on the guides' buffer trees.
 TOP_ECO_FIX_VARIANT ?= eco_fix
 TOP_ECO_FIX := $(FLOW_BUILD)/mce_top/results/asap7/mce_top/$(TOP_ECO_FIX_VARIANT)
 TOP_ECO_FIX_ARGS = ECO_REROUTE=changed ECO_ITERATIONS=50 ECO_HOLD_MARGIN=5 \
 	ECO_HOLD_BUFFER_PERCENT=5 ECO_HOLD_CELLS="HB1xp67 HB2xp67 HB3xp67 HB4xp67" ECO_HOLD_VT=L \
 	ECO_HOLD_CELLS_ONLY=1 ECO_HOLD_PIN_ROUNDS=2 ECO_CONGESTION_ITERATIONS=10 ECO_ROUTE_END_ITERATION=30 \
-	ECO_SLEW_REPAIR=0 ECO_SETUP_ARGS=-skip_buffering
+	ECO_SLEW_REPAIR=0 ECO_SETUP_ARGS="-skip_buffering -skip_buffer_removal"
 .PHONY: top-eco-fix
 top-eco-fix: $(TOP_ECO_FIX)/6_final.odb
 $(TOP_ECO_FIX)/6_final.odb: $(TOP_ECO_VT)/6_final.odb flow/scripts/eco_routed.tcl flow/edge_pins.py \

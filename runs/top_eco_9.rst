@@ -113,7 +113,10 @@ resized cells and swapped pins here and added none, and hold repair stay.
 The first run so stopped in setup repair on RSZ-0074 (no buffer tree from
 the read guides for ``u_combine.high_carry_q[23]``'s net; with slew repair
 ahead of it the same net had given only the warning RSZ-0075), so setup
-repair now runs without its buffering moves (``ECO_SETUP_ARGS=-skip_buffering``).
+repair now runs without its buffering moves; the next run crashed in the
+buffer-removal move (signal 11 in its slew estimate, which builds the net's
+buffer tree from the guides), so that move is left out as well
+(``ECO_SETUP_ARGS="-skip_buffering -skip_buffer_removal"``).
 
 Layout
 ------
