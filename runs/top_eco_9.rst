@@ -53,7 +53,9 @@ SE). The database keeps only each pin's preferred access point, so the list
 is longer than the router needs. ``flow/db_guides.py`` writes the global
 routes that the database keeps on its nets as a guide file for the
 incremental global route; on the base's database it gives the same 864,838
-rectangles on the same 92,809 nets as the flow's ``route.guide``.
+rectangles on the same 92,809 nets as the flow's ``route.guide``. Both
+scripts stop with a non-zero exit on a missing database and on the base's
+``4_cts.odb``, which has no wires and no guides (run by hand, RC 1 each).
 
 The ECO (make top-eco-fix, variant eco_fix)
 -------------------------------------------
