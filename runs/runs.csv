@@ -111,3 +111,4 @@ top_eco_8,mce_top,eco detailed route,,,,,1923,,incremental ECO on eco_vt (varian
 top_eco_9,mce_top,eco estimate,-13.0,-0.03,,,,,make top-eco-fix (variant eco_fix) on the eighth pass's hand-off: 91 slew buffers; 24 cells resized; 179 LVT delay cells; hold +0.05 ps; new nets timed without wires
 top_eco_9,mce_top,eco detailed route,,,,,1,,incremental: 2151 nets routed again (295 changed cells' nets and 1561 of the 1566 that flow/edge_pins.py lists); 58.0 min on 11 threads; 14538 to 1 violation (the M4 SRAM-edge marker); earlier tries stopped on DRT-1231
 top_eco_9,mce_top,sign-off timing,-187.3,-1.09,2,,1,,--only slack clocks electrical routing on eco_fix: hold FF -2.0 ps; slew 47 pins; port skew 152.9 ps; setup worse through BUFx2 slew buffers on hop nets (wire42355 50.1 fF); not a hand-off
+top_eco_9,mce_top,sign-off timing,-103.5,-1.39,1,,1,,--only slack electrical on eco_fix_b (make top-eco-fix without slew repair; setup repair without buffering and buffer removal): hold FF -1.2 ps; slew 119 pins; worst setup a pass-through input behind new delay cells; not a hand-off

@@ -120,6 +120,30 @@ buffer-removal move (signal 11 in its slew estimate, which builds the net's
 buffer tree from the guides), so that move is left out as well
 (``ECO_SETUP_ARGS="-skip_buffering -skip_buffer_removal"``).
 
+The committed target's run (variant eco_fix_b)
+-----------------------------------------------
+
+``make top-eco-fix TOP_ECO_FIX_VARIANT=eco_fix_b`` with those arguments
+(commit 0b1dc63): setup repair resized 52 cells (48 to another threshold),
+swapped pins on 8 and cloned 1 (estimate -43.1 ps), hold repair reached
+-0.1 ps with LVT delay cells; 234 cells added, resized or moved, and 2,056
+nets routed again (1,562 of them from the list). Detailed routing took 65.7
+minutes on 11 threads, 8,531 markers after the first iteration to the same
+one M4 marker. Sign-off's slack and electrical checks alone (``--only``,
+the same configuration copy):
+
+.. code-block:: text
+
+  setup func/SS     -103.5 ps, 45 endpoints, 1.39 ns (pt_in_data[256] to u_passthrough.stage_data[256])
+  hold  FF          -1.2 ps, 1 endpoint (pt_in_data[143]); SS and TT pass
+  slew over 320 ps  119 pins at SS, 46 at TT, 40 at FF (worst place29003/A 682.7 ps)
+
+Hold is met but for 1.2 ps, and the worst setup path is now a pass-through
+input behind the delay cells that hold repair added, timed at SS on their
+routed nets; setup is worse than on the hand-off (-66.4 ps), so this
+database is not a hand-off either. Sign-off's clock and routing checks were
+not run on it.
+
 Layout
 ------
 

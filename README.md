@@ -119,7 +119,9 @@ misses and why:
   one M4 marker): hold came to -2.0 ps at FF and slew to 47 pins, but its
   slew repair had sized buffers for hop nets that the timer saw without a
   wire, and setup went to -187.3 ps, so that database is not the
-  hand-off.
+  hand-off. Without slew repair (the committed `make top-eco-fix`) hold
+  misses by 1.2 ps at FF and slew on 119 pins, but setup reads -103.5 ps
+  on a pass-through input behind the new delay cells.
 - The top's port skew (160.2 ps at SS on the routed ECO database against
   45.5 ps) and one clock pin's slew at TT: the output strip's registers
   came later again with the new clock routes.
