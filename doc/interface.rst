@@ -5,8 +5,10 @@ This is what ``mce_top`` shows at its ports and registers, and what each
 ``mce_slice`` shows at its partition boundary. Signals are active high unless
 the name ends in ``_n`` (or is ``hresetn``). Every output of both levels comes
 straight from a register, except ``bf_ready`` and ``out_valid``, which are also
-gated by the synchronized core reset, and the AHB read data, which is selected
-from registers by the registered address.
+gated by the synchronized core reset, ``ahb_hreadyout``, which is also gated
+by the synchronized fabric reset and the held transfer of the reset release,
+and the AHB read data, which is selected from registers by the registered
+address.
 
 Top ports
 ---------
@@ -61,9 +63,10 @@ A beat moves on a rising ``clk_core`` edge with ``bf_valid`` and ``bf_ready``
 both high. ``bf_ready`` may fall at any time and does not wait for
 ``bf_valid``. A sender may drop ``bf_valid`` between any two beats, for a
 single cycle or for long. The engine takes every beat it accepts. It holds
-``bf_ready`` low while ``rst_core_n`` is low or its synchronized release is
-pending, until the configuration has arrived after a core reset, and while the
-schedule cannot take the next angle and the skid buffer is full.
+``bf_ready`` low while ``rst_core_n`` is low, for the five ``clk_core`` edges
+of its release (two in the synchronizer, three in the reset stages), until the
+configuration has arrived after a core reset, and while the schedule cannot
+take the next angle and the skid buffer is full.
 
 Beats whose tags break the tile rules are accepted and discarded, as the
 specification's tag check describes. They never stall the port.
@@ -74,7 +77,9 @@ Output
 A beat moves on a rising ``clk_core`` edge with ``out_valid`` and
 ``out_ready`` both high. Once ``out_valid`` is high, it and ``out_data``,
 ``out_tile`` and ``out_last`` hold until the beat moves, except that a core
-reset drops ``out_valid`` at once. With ``out_ready`` held high the engine
+reset drops ``out_valid`` at once. A beat shown before the reset does not
+move, whatever ``out_ready`` does, and ``out_valid`` stays low through the
+release. With ``out_ready`` held high the engine
 sends a tile's 1,024 beats on consecutive cycles. ``out_ready`` may fall for
 any time. The engine never drops a beat for lack of room: while ``out_ready``
 is low the output buffer fills (eight beats of registers and 256 of overflow
@@ -119,12 +124,40 @@ started.
 
 While ``hresetn`` is low the slave drives ``ahb_hreadyout`` high and
 ``ahb_hresp`` low and ignores every transfer, as AHB-Lite requires. The
-release goes through the ``hclk`` reset synchronizer, so the slave leaves
-reset two ``hclk`` cycles after ``hresetn`` rises. A transfer whose address
-phase falls in those two cycles is answered OKAY without effect (a read
-returns 0), so the system's reset controller must release the AHB masters at
-least two ``hclk`` cycles after ``hresetn``, as is usual for a fabric reset
-that is released synchronously. The first transfer after that is served.
+release goes through the ``hclk`` reset synchronizer, so the slave's logic
+leaves reset two ``hclk`` edges after ``hresetn`` rises. A transfer whose
+address phase ends at one of those two edges is held: the slave takes its
+address and control, drives ``ahb_hreadyout`` low in its data phase until its
+logic is out of reset, and then serves it as if its address phase had just
+ended. It answers the held transfer exactly as the table above gives, after
+the extra wait states.
+
+In the cycles below, ``hresetn`` rises between edges 0 and 1, and the master
+puts a transfer on the bus in the first cycle after the rise, so its address
+phase ends at edge 1. The cycle is named by the edge that ends it.
+
+=====  ========================  ==============  ===========================================
+cycle  ``ahb_hreadyout``         slave           write of ``GAIN`` / read of ``GAIN``
+=====  ========================  ==============  ===========================================
+1      1 (data phase of IDLE)    in reset        address phase, taken at edge 1
+2      0                         in reset        wait
+3      0                         released        wait; the synchronizer's output rose at edge 2
+4      write 1, read 0           out of reset    write: OKAY, ``GAIN`` written at edge 4;
+                                                 read: wait, data taken at edge 4
+5      read 1                                    read: OKAY with the written or reset value
+=====  ========================  ==============  ===========================================
+
+A write therefore completes after two wait states and a read after three. A
+transfer whose address phase ends at edge 2 gets one wait state more than it
+would outside reset. A transfer whose address phase ends at edge 0 or earlier
+lies in reset and is ignored. If ``hresetn`` falls again while a transfer is
+held, the transfer is dropped and ``ahb_hreadyout`` is high from the next
+``hclk`` edge on. ``rst_core_n`` plays no part: with the core still in reset
+or in its release the same cycles hold, and a read of a snapshot register
+returns its value after ``hresetn`` (0) until the first snapshot has ended,
+which needs the core out of reset. In test mode (``scan_mode`` = 1) the
+synchronizer is bypassed, no transfer is held, and the first transfer after
+``hresetn`` is served without extra wait states.
 
 Registers
 ---------
@@ -193,6 +226,8 @@ commit and first beat of a tile in the same cycles      the tile gets whichever 
                                                         beat (the old one unless the handshake has ended)
 commit during the last apply of a tile                  that tile keeps its own set to the end
 ``hresetn`` during a transfer                           the transfer is dropped, the core keeps its set
+transfer in the first two cycles after ``hresetn``      held with wait states until the slave is out of
+                                                        reset, then served (see the AHB-Lite rules)
 ``rst_core_n`` during a transfer                        the core loses its set; it asks again after the
                                                         release and gets the last committed set
 core reset and ``COMMIT`` pending                       the pending transfer completes after the release
@@ -219,7 +254,9 @@ register to the other's. All are on ``clk_core`` and face the spine.
 port                          dir   bits  function
 ============================  ====  ====  =======================================================
 ``clk_core``                  in    1     engine clock
-``rst_core_n``                in    1     synchronized core reset from the top
+``rst_core_n``                in    1     synchronized core reset from the top's port register;
+                                          it reaches the slice's logic through two more
+                                          register stages
 ``scan_en``                   in    1     scan shift enable
 ``scan_mode``                 in    1     test mode
 ``scan_in``                   in    2     scan chain inputs
@@ -265,6 +302,9 @@ The top keeps to these rules, and the slice relies on them:
   other than 0, and never while an apply runs. Angle 0 ignores the stored
   corrections.
 * ``seq_apply_start`` comes only after the previous ``seq_apply_done``.
+* ``rst_core_n`` reaches the slice's logic two cycles after it reaches the
+  port, in the same cycle as it reaches the top's own logic, so the registers
+  on both sides of every port enter and leave reset together.
 * ``res_take`` comes only while ``res_avail`` is high, at least 32 cycles after
   the previous ``res_take`` to the same slice, and at least eight cycles after
   any ``res_take`` to any slice.

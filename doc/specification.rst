@@ -334,7 +334,13 @@ instance             macro                contents
 
 Every macro input comes from a register and every macro output is registered
 before any logic, because the read takes 218 ps in the typical-only model (240
-ps with its 10% derate).
+ps with its 10% derate). The one exception is the apply's read of the input
+buffer: a 2:1 select picks the buffer in front of a single capture register.
+Its select is set at the start of the apply and holds still while the apply
+reads, so the capture path is the read and one multiplexer. With a capture
+register for each buffer, the select sat after them with 256 loads, ahead of
+the window pick and the sample subtract, and that stage missed setup by
+115.8 ps at SS on the routed slice (run record ``slice_eco_vt``).
 
 The apply reads two input-buffer words for each output beat (the five samples
 ``4g+shift`` to ``4g+shift+4`` lie in two words), so a slice makes one result
@@ -383,20 +389,25 @@ Displacement loop
 The loop runs from the last correlation sum in the slices to the corrections
 latched in every slice. It crosses the partition boundary twice.
 
-==================================================  ======
-step                                                cycles
-==================================================  ======
+==================================================  ======  ==========================================
+step                                                cycles  changed after RTL freeze
+==================================================  ======  ==========================================
 slice output register to top input register          1
-smoothing and normalisation                          4
-vectoring, loading and 15 steps at one a cycle       16
-rotation, 16 steps at two a cycle                    9
-rounding and top output register                     1
+smoothing and normalisation                          4       smoothing select after the low-half adder,
+                                                             bit length by a prefix OR
+vectoring, loading and 15 steps at one a cycle       16      step shift chosen by one-hot round
+                                                             registers, one set a lane
+rotation, 16 steps at two a cycle                    9       two steps in one carry-save sum
+rounding and top output register                     1       region's flags chosen a cycle earlier
 top output register to slice correction register     2
-total (36 allowed)                                   33
-==================================================  ======
+total (36 allowed)                                   33      unchanged
+==================================================  ======  ==========================================
 
 The latency is fixed, so every loop takes exactly 33 cycles and ``LOOP_LAST``
-and ``LOOP_MAX`` read 33 after any angle that has a loop.
+and ``LOOP_MAX`` read 33 after any angle that has a loop. The changes made
+after RTL freeze move logic between registers of the same cycle, and the loop
+and the angle period (1,294 cycles at one lane in the workload run of the
+frozen RTL, against the limit of 1,359) keep their lengths.
 
 Each slice has its own CORDIC lane, so all four slices get their corrections
 in the same cycle. The combine needs every slice to show region ``r`` in the
@@ -418,6 +429,27 @@ the signs, so a stage's ``x`` and ``y`` adders take their directions from
 registers and never wait for a sign. The first stage is loaded with the gain
 constant and with the first two directions from the folded phase, which costs
 one cycle more than the eight that the steps take.
+
+Two steps in series took two carry-propagate adders, 742 ps of cells in the
+worst stage unplaced at SS (design review, case 16). A stage now forms both
+steps as one carry-save sum with a single carry-propagate adder. For steps
+``i`` and ``i+1`` and ``k = i+1``, the second step needs the first step's
+result shifted right by ``k``. The floor of a sum splits exactly:
+
+.. code-block:: text
+
+   (u + v + c) >>> k  =  (u >>> k) + (v >>> k) + carry_k(u, v, c)
+
+where ``carry_k`` is the carry out of the low ``k`` bits of ``u + v + c``
+(0 or 1) and ``c`` is 0 or 1. A subtraction is written as the inverted
+operand plus 1, and inversion commutes with ``>>>``. With the first step's
+operand ``u = y``, ``v = +-(x >>> i)`` this gives the new ``x`` as the sum of
+``x``, ``+-(y >>> i)``, ``+-(y >>> k)``, ``+-(x >>> 2i+1)``, the carry and up
+to two constant ones, and the new ``y`` likewise with ``x`` and ``y``
+exchanged. The carry is a ``k``-bit carry chain computed beside the
+carry-save adders and enters the final adder as its carry in. The result
+equals the two steps bit for bit, because ``x`` and ``y`` never leave 20
+bits (their largest magnitude is 159188 times the CORDIC gain, below 2^18).
 
 The vectoring ring needs the loops of two angles at least 16 cycles apart,
 which the schedule gives by a wide margin.
@@ -443,10 +475,38 @@ scan           ``scan_en``,           ``scan_mode`` bypasses the reset synchroni
 
 Logic uses a synchronous reset from the per-domain reset synchronizer, because
 ASAP7 has no scan flop with an asynchronous reset. The synchronizers stay out
-of the scan chains. The synchronized reset also gates the stream handshakes
-directly (``bf_ready`` and ``out_valid`` fall as soon as ``rst_core_n`` is
-asserted), so no port accepts or offers a transfer while the logic behind it
-is in reset.
+of the scan chains.
+
+The ``hclk`` logic takes its reset straight from the synchronizer. The
+``clk_core`` logic takes it through three register stages, like every other
+signal that crosses the partition boundary, because the synchronizer's output
+could not reach every flop of the top and the four slices in one cycle (flat
+timing of the eighth-pass top, -34.7 ps at SS from the synchronizer through a
+slice port into ``u_slice_2.u_apply.read_buffer``, and the slice's own run
+misses setup at TT from its ``rst_core_n`` port). The top's own logic is
+delayed by the same three stages, so that every ``clk_core`` register enters
+and leaves reset at the same edge.
+
+=====  ==========================================  =========================================
+stage  top's own logic                             each slice
+=====  ==========================================  =========================================
+1      ``core_reset_1``                            ``slice_reset_n[s]``, the top's port
+                                                   register of slice ``s``
+2      ``core_reset_2``                            ``reset_port_n``, the slice's port
+                                                   register
+3      ``unit_reset_n[u]``, one for each unit      ``unit_reset_n[u]``, one for each unit
+       (``u_bf_input`` to ``u_core_regs``)         (``u_input``, ``u_ctrl``, ``u_corr``,
+                                                   ``u_apply``)
+=====  ==========================================  =========================================
+
+The synchronizer's output also gates the stream handshakes directly:
+``bf_ready`` and ``out_valid`` fall as soon as ``rst_core_n`` is asserted, and
+neither the input register nor the output buffer moves a beat while they are
+gated. During the three cycles in which the assertion runs through the stages
+the logic behind the ports still runs, but no beat enters or leaves, and all
+of it is then cleared. After the release both stay low through the stages and
+until the configuration has arrived (see below), so no port accepts or offers
+a transfer while the logic behind it is in reset.
 
 Each reset alone
 ~~~~~~~~~~~~~~~~
@@ -467,20 +527,60 @@ software commits again. A falling request never loads a set. The status
 snapshot carries the core's active set back, so a core reset after a fabric
 reset (and before the next commit) gets the set that the core had. When both
 resets are asserted together, both sides lose the set, and the core receives
-the reset values. The AHB slave
-answers OKAY with ``hreadyout`` high and ignores transfers while in reset, as
-AHB-Lite requires.
+the reset values.
+
+While ``hresetn`` is low the AHB slave answers OKAY with ``ahb_hreadyout``
+high and ignores transfers, as AHB-Lite requires. Its own logic leaves reset
+two ``hclk`` edges after ``hresetn`` rises. A transfer whose address phase
+ends at one of those two edges is held with wait states until the slave is out
+of reset and is then served like any other. Before the RTL batch of the
+closure such a transfer was answered OKAY without effect, so a write of
+``GAIN`` in the first cycle after ``hresetn`` was lost while its master saw
+OKAY. The interface description gives the cycles. The register file does not
+wait for the core, so the outcome is the same when ``rst_core_n`` is still in
+reset or in its release.
+
+With both resets released in the same ``hclk`` cycle, a write of ``GAIN`` in
+the first cycle after ``hresetn`` rises gets OKAY after two wait states, and
+``GAIN`` then reads the written value. A read in that cycle gets OKAY after
+three wait states and returns the register file's value: the constant for
+``ID``, the reset values for ``CTRL``, ``GAIN`` and ``IRQ_ENABLE``, and 0 for
+``STATUS`` and the counters, whose first snapshot ends only after the core has
+left its reset. A write of 1 to ``COMMIT`` in that cycle is accepted
+(``pending`` set) and its set reaches the core after the core's own request
+for a set has finished.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``rst_core_n`` must be low for at least 2 ``clk_core`` cycles and ``hresetn``
-for at least 2 ``hclk`` cycles, with the clocks running. The assertion reaches
-every register of the domain at the next edge through the synchronizer's
-asynchronous clear, and the release is held for two more edges, so every
-register sees at least three reset edges. No cross-domain handshake needs the
-other clock to see the reset, because each side restarts from a state that
-the four-phase protocol accepts (see the interface description).
+for at least 2 ``hclk`` cycles, with the clocks running. The assertion clears
+the synchronizer at once, and its output stays low until the second edge
+after the release, so with a 2-cycle reset it is low at four edges.
+
+==============================  ==================  ==================
+edges                           ``rst_core_n``      ``hresetn``
+==============================  ==================  ==================
+synchronizer release            2                   2
+register stages                 3                   0
+assertion to logic in reset     3                   0 (next edge)
+release to logic out of reset   5                   2
+reset edges seen by the logic   at least 3          at least 3
+==============================  ==================  ==================
+
+A register stage passes the low pulse on with its length unchanged, so the
+``clk_core`` logic sees as many reset edges as the synchronizer's output
+holds, three or more with a 2-cycle reset. That clears every pipeline and
+handshake of the domain, and the stream ports are gated from the assertion
+on, so a reset that is shorter than the stages are long still clears all
+logic before a port opens. On ``hclk`` the held transfer of the AHB slave is
+dropped at the first edge with ``hresetn`` low, and its other registers are
+cleared by the synchronizer's output like the rest of the register file. No
+cross-domain handshake needs the other clock to see the reset, because each
+side restarts from a state that the four-phase protocol accepts (see the
+interface description). A reset of one domain while the other is in its
+release changes nothing in this, because the configuration request and the
+snapshot request are only raised and answered by logic that is out of reset.
 
 Scan
 ~~~~
@@ -490,6 +590,15 @@ two in each slice (``scan_in[2s+1:2s]``), three for the top's ``clk_core``
 registers (``scan_in[10:8]``) and one for ``hclk`` (``scan_in[11]``). Clock
 gates are ICGx1 behind ``mce_clock_gate`` with ``SE`` from ``scan_en``. The
 RTL ties ``scan_out`` low, and the scan netlist rewires it.
+
+The three core reset stages are plain ``clk_core`` flops and sit in the
+chains. ``scan_mode`` bypasses only the synchronizers, whose flops have an
+asynchronous clear that no scan flop of the kit has. In shift the stages'
+outputs do not matter, because ``scan_en`` selects every flop's scan input,
+and in capture the logic's reset is the value the pattern loaded into the
+stage registers, so the pattern controls it and the stages themselves are
+tested. A pattern that wants the logic in reset for a capture loads 0 into
+the last stage.
 
 Floorplan, revision 1
 ---------------------
@@ -611,11 +720,47 @@ remain for logic and wire, and the RTL is pipelined to that. Partition ports
 are registered on both sides, and each side of the boundary gets 40% of the
 cycle.
 
+At the last placements of the frozen RTL (``3_place.odb`` of both levels,
+timed at SS with the placement's wire estimate and the 5% late derate), these
+paths held more than 700 ps from the launching register's output to the
+capturing register's input. The RTL batch of the closure changes them as
+listed, without a cycle added to the loop or the angle period.
+
+==========================================================  ======  =================================================
+path                                                        ps      change
+==========================================================  ======  =================================================
+slice ``u_apply.read_buffer`` to ``step_word``,              789     buffer selected ahead of one capture register;
+``later_step``; ``window_index_q`` to ``step_word``          754     differences of neighbouring samples formed before
+                                                                     the window pick
+slice ``u_corr.stage_first`` to ``corr_i``, ``corr_q``,      787     the region sum is cleared when a region's first
+the region sums                                                      term enters the last stage, not masked at the adder
+slice ``u_apply.frac_digits`` to ``value_i``, ``value_q``    781     one copy of the digits for each multiplier
+slice ``u_apply.cosine_digits``, ``sine_digits`` to the      776     one copy of the digits for each pair
+rotation sums
+slice ``u_apply.first_angle``, ``stage_half`` to ``sum_q``   774     stored term chosen by copies of its own
+top ``u_cordic.vector_round`` to ``vector_x``, ``_y``,       799     one-hot round, one set of registers a lane
+``_z``
+top ``u_cordic.rotate_sign`` to ``rotate_x``, ``rotate_y``   798     two steps as one carry-save sum
+top ``u_correction.gain_q`` to the product                   798     gain held as Booth digits, one set a lane
+top ``u_combine.smooth_q``, ``in_q`` to ``low_q``            784     smoothing select after the low-half adder
+top ``u_combine.sum_i`` to ``length``                        784     bit length by a prefix OR
+top ``u_cordic.out_region`` to ``disp_cos``, ``disp_sin``    782     the region's flags and displacement chosen a cycle
+                                                                     earlier
+top ``u_bf_input.skid_read`` to ``u_sequencer.abandoned``    762     counted from a registered pulse
+top ``u_out_buffer.tile_sent`` to ``u_sequencer.tiles``      747     counted from a registered pulse
+==========================================================  ======  =================================================
+
+The counters ``TILES`` and ``ABANDONED`` then count one cycle later, which no
+AHB read can see, because it reads them through the snapshot.
+
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 6c5894c (the last change to ``rtl/``). From the
-first placed scan netlist the slice core is 191.43 x 140.13 um (die 195.75 x
+The RTL was frozen at commit 6c5894c. The RTL batch of the closure changes
+the RTL after it, at commit FREEZE_COMMIT, for the stage budget (the input
+buffer select, the rotation and the paths below), the core reset stages and
+the AHB slave after ``hresetn``, and leaves the outline as it is. From the
+first placed scan netlist of 6c5894c the slice core is 191.43 x 140.13 um (die 195.75 x
 144.45 um), where the scan netlist, taps and macros measure 51.00% at the
 floorplan (run ``slice_place_5``). Two slice rows, the 11.88 um row channel
 and 8 um margins north and south give a die height of 316.78 um, and two
