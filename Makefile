@@ -453,3 +453,4 @@ ci-early:
 	signoff run signoff/mce_slice.toml --early $(call ci_results,mce_slice)/3_place.odb --out build/ci/early_slice
 	signoff run signoff/mce_top.toml --early $(call ci_results,mce_top)/1_2_yosys.v -D slice=build/ci/mce_slice \
 	  --out build/ci/early_top
+include flow/rev2.mk flow/handoff.mk
