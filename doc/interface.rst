@@ -4,8 +4,8 @@ Interface of the compounding engine
 This is what ``mce_top`` shows at its ports and registers, and what each
 ``mce_slice`` shows at its partition boundary. Signals are active high unless
 the name ends in ``_n`` (or is ``hresetn``). Every output of both levels comes
-straight from a register, except ``bf_ready`` and ``out_valid``, which are also
-gated by the synchronized core reset, ``ahb_hreadyout``, which is also gated
+straight from a register, except ``bf_ready``, ``out_valid`` and ``out_last``,
+which are also gated by the core reset, ``ahb_hreadyout``, which is also gated
 by the synchronized fabric reset and the held transfer of the reset release,
 and the AHB read data, which is selected from registers by the registered
 address.

@@ -499,14 +499,18 @@ stage  top's own logic                             each slice
                                                    ``u_apply``)
 =====  ==========================================  =========================================
 
-The synchronizer's output also gates the stream handshakes directly:
-``bf_ready`` and ``out_valid`` fall as soon as ``rst_core_n`` is asserted, and
-neither the input register nor the output buffer moves a beat while they are
-gated. During the three cycles in which the assertion runs through the stages
-the logic behind the ports still runs, but no beat enters or leaves, and all
-of it is then cleared. After the release both stay low through the stages and
-until the configuration has arrived (see below), so no port accepts or offers
-a transfer while the logic behind it is in reset.
+The stream handshakes are gated by the synchronizer's output and by the
+unit's own last stage together: ``bf_ready``, ``out_valid`` and ``out_last``
+fall as soon as ``rst_core_n`` is asserted and rise again only once the logic
+behind them is out of reset, and neither the input register nor the output
+buffer moves a beat while they are gated. During the three cycles in which the
+assertion runs through the stages the logic behind the ports still runs, but
+no beat enters or leaves, and all of it is then cleared. After the release
+they stay low through the stages, and ``bf_ready`` until the configuration
+has arrived (see below), so no port accepts or offers a transfer while the
+logic behind it is in reset. The gate on the last stage matters at power-up,
+where a reset of the minimum length reaches the logic only after
+``rst_core_n`` has risen.
 
 Each reset alone
 ~~~~~~~~~~~~~~~~
@@ -735,7 +739,7 @@ slice ``u_apply.read_buffer`` to ``step_word``,              789     buffer sele
 slice ``u_corr.stage_first`` to ``corr_i``, ``corr_q``,      787     the region sum is cleared when a region's first
 the region sums                                                      term enters the last stage, not masked at the adder
 slice ``u_apply.frac_digits`` to ``value_i``, ``value_q``    781     one copy of the digits for each multiplier
-slice ``u_apply.cosine_digits``, ``sine_digits`` to the      776     one copy of the digits for each pair
+slice ``u_apply.cosine_digits``, ``sine_digits`` to the      776     one copy of the digits for each multiplier
 rotation sums
 slice ``u_apply.first_angle``, ``stage_half`` to ``sum_q``   774     stored term chosen by copies of its own
 top ``u_cordic.vector_round`` to ``vector_x``, ``_y``,       799     one-hot round, one set of registers a lane

@@ -2,10 +2,13 @@
 // Writes complete without a wait state and reads with one, so every response
 // comes from a register. A write to COMMIT takes one wait state, because
 // whether it is an error depends on its write data and on a commit that the
-// transfer just before it may have started.
+// transfer just before it may have started. A transfer that arrives while the
+// reset synchronizer still holds the slave after hresetn has risen is held
+// with wait states and served once the slave is out of reset.
 module mce_ahb_slave (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        hresetn,
   input  logic        ahb_hsel,
   input  logic [11:0] ahb_haddr,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -42,6 +45,36 @@ module mce_ahb_slave (
   assign misaligned = (ahb_hsize != 3'b010) || (ahb_haddr[1:0] != 2'b00);
   assign commit_error = commit_phase && ahb_hwdata[0] && commit_pending;
 
+  // Transfer held through the reset release. Only hresetn itself tells the
+  // first cycle after its rise from reset, so it is sampled here; it clears
+  // the flag at every edge while low, and the register file's logic never
+  // sees it.
+  logic held;
+  logic held_write;
+  logic held_misaligned;
+
+  always_ff @(posedge clk) begin
+    held <= hresetn && !rst_n && (select || held);
+  end
+
+  always_ff @(posedge clk) begin
+    if (select) begin
+      held_write <= ahb_hwrite;
+      held_misaligned <= misaligned;
+    end
+  end
+
+  // Address phase to serve: the bus's, or the held one once out of reset
+  logic       take;
+  logic       take_write;
+  logic       take_misaligned;
+  logic [9:0] take_address;
+
+  assign take = select || held;
+  assign take_write = held ? held_write : ahb_hwrite;
+  assign take_misaligned = held ? held_misaligned : misaligned;
+  assign take_address = held ? reg_address : ahb_haddr[11:2];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hreadyout_q <= 1'b1;
@@ -67,15 +100,15 @@ module mce_ahb_slave (
         error_phase <= 1'b1;
       end else if (commit_phase || read_phase) begin
         hreadyout_q <= 1'b1;
-      end else if (select) begin
-        if (misaligned) begin
+      end else if (take) begin
+        if (take_misaligned) begin
           hreadyout_q <= 1'b0;
           hresp_q <= 1'b1;
           error_phase <= 1'b1;
-        end else if (ahb_hwrite && (ahb_haddr[11:2] == COMMIT)) begin
+        end else if (take_write && (take_address == COMMIT)) begin
           hreadyout_q <= 1'b0;
           commit_phase <= 1'b1;
-        end else if (ahb_hwrite) begin
+        end else if (take_write) begin
           write_phase <= 1'b1;
         end else begin
           hreadyout_q <= 1'b0;
@@ -101,8 +134,8 @@ module mce_ahb_slave (
   assign reg_write = write_phase || (commit_phase && !commit_error);
   assign reg_write_data = ahb_hwdata;
 
-  // The slave is ready and answers OKAY while hresetn is low
-  assign ahb_hreadyout = hreadyout_q || !rst_n;
+  // Ready and OKAY while in reset, except in the data phase of a held transfer
+  assign ahb_hreadyout = !held && (hreadyout_q || !rst_n);
   assign ahb_hresp = hresp_q && rst_n;
 
 endmodule

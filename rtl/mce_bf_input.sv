@@ -8,6 +8,7 @@
 module mce_bf_input (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         scan_en,
   input  logic         bf_valid,
   output logic         bf_ready,
@@ -54,7 +55,7 @@ module mce_bf_input (
     if (!rst_n) begin
       in_valid <= 1'b0;
     end else begin
-      in_valid <= bf_valid && ready_q;
+      in_valid <= bf_valid && bf_ready;
     end
   end
 
@@ -141,7 +142,9 @@ module mce_bf_input (
     end
   end
 
-  assign bf_ready = ready_q && rst_n;
+  // Shut from the assertion of the core reset, which reaches this logic only
+  // through the reset stages, until this logic is out of reset
+  assign bf_ready = ready_q && port_rst_n && rst_n;
 
   assign head_time = head[ENTRY-1:WIDTH+19];
   assign head_config = head[WIDTH+18:WIDTH+1];

@@ -121,6 +121,8 @@ module mce_combine (
     logic signed [41:0] middle_q;
     logic signed [41:0] right_i;
     logic signed [41:0] right_q;
+    logic signed [41:0] plain_i;
+    logic signed [41:0] plain_q;
     logic [41:0]        save_i;
     logic [41:0]        save_q;
     logic [41:0]        keep_i;
@@ -128,22 +130,28 @@ module mce_combine (
     logic [21:0]        bottom_i;
     logic [21:0]        bottom_q;
     logic [41:0]        magnitude;
+    logic [41:0]        above;
+    logic [41:0]        top;
     logic [5:0]         bits;
     /* verilator lint_off UNUSEDSIGNAL */
     logic signed [57:0] scaled_i;
     logic signed [57:0] scaled_q;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    // C[s-1] + 2*C[s] + C[s+1], or C[s] alone without smoothing
-    assign left_i = smooth_q ? 42'(signed'(in_i[LEFT])) : 42'sd0;
-    assign left_q = smooth_q ? 42'(signed'(in_q[LEFT])) : 42'sd0;
-    assign middle_i = smooth_q ? 42'(signed'(in_i[slice])) <<< 1 : 42'(signed'(in_i[slice]));
-    assign middle_q = smooth_q ? 42'(signed'(in_q[slice])) <<< 1 : 42'(signed'(in_q[slice]));
-    assign right_i = smooth_q ? 42'(signed'(in_i[RIGHT])) : 42'sd0;
-    assign right_q = smooth_q ? 42'(signed'(in_q[RIGHT])) : 42'sd0;
+    // C[s-1] + 2*C[s] + C[s+1]
+    assign left_i = 42'(signed'(in_i[LEFT]));
+    assign left_q = 42'(signed'(in_q[LEFT]));
+    assign middle_i = 42'(signed'(in_i[slice])) <<< 1;
+    assign middle_q = 42'(signed'(in_q[slice])) <<< 1;
+    assign right_i = 42'(signed'(in_i[RIGHT]));
+    assign right_q = 42'(signed'(in_q[RIGHT]));
+    assign plain_i = 42'(signed'(in_i[slice]));
+    assign plain_q = 42'(signed'(in_q[slice]));
 
     // Three terms to two, then the 42-bit add split over two stages: the low
-    // half and its carry first, the high half next
+    // half and its carry first, the high half next. Without smoothing C[s]
+    // passes alone. The select comes after the low adder, so that the
+    // smoothing setting's wide fan-out does not sit ahead of the carry chain.
     assign save_i = left_i ^ middle_i ^ right_i;
     assign save_q = left_q ^ middle_q ^ right_q;
     assign keep_i = ((left_i & middle_i) | (left_i & right_i) | (middle_i & right_i)) << 1;
@@ -152,14 +160,25 @@ module mce_combine (
     assign bottom_q = 22'(save_q[20:0]) + 22'(keep_q[20:0]);
 
     always_ff @(posedge datapath_clock) begin
-      low_i[slice] <= bottom_i[20:0];
-      low_q[slice] <= bottom_q[20:0];
-      low_carry_i[slice] <= bottom_i[21];
-      low_carry_q[slice] <= bottom_q[21];
-      high_sum_i[slice] <= save_i[41:21];
-      high_sum_q[slice] <= save_q[41:21];
-      high_carry_i[slice] <= keep_i[41:21];
-      high_carry_q[slice] <= keep_q[41:21];
+      if (smooth_q) begin
+        low_i[slice] <= bottom_i[20:0];
+        low_q[slice] <= bottom_q[20:0];
+        low_carry_i[slice] <= bottom_i[21];
+        low_carry_q[slice] <= bottom_q[21];
+        high_sum_i[slice] <= save_i[41:21];
+        high_sum_q[slice] <= save_q[41:21];
+        high_carry_i[slice] <= keep_i[41:21];
+        high_carry_q[slice] <= keep_q[41:21];
+      end else begin
+        low_i[slice] <= plain_i[20:0];
+        low_q[slice] <= plain_q[20:0];
+        low_carry_i[slice] <= 1'b0;
+        low_carry_q[slice] <= 1'b0;
+        high_sum_i[slice] <= plain_i[41:21];
+        high_sum_q[slice] <= plain_q[41:21];
+        high_carry_i[slice] <= 21'd0;
+        high_carry_q[slice] <= 21'd0;
+      end
     end
 
     always_ff @(posedge datapath_clock) begin
@@ -167,16 +186,30 @@ module mce_combine (
       sum_q[slice] <= {high_sum_q[slice] + high_carry_q[slice] + 21'(low_carry_q[slice]), low_q[slice]};
     end
 
-    // Bit length of the larger part, from the OR of both parts without signs
+    // Bit length of the larger part, from the OR of both parts without signs.
+    // A prefix OR from the top marks every bit at or below the highest one,
+    // and the highest one's position plus one is encoded bit by bit.
     assign magnitude = (sum_i[slice] ^ {42{sum_i[slice][41]}}) | (sum_q[slice] ^ {42{sum_q[slice][41]}});
 
     always_comb begin
-      bits = 6'd0;
-      for (int bit_index = 0; bit_index < 42; bit_index++) begin
-        if (magnitude[bit_index]) begin
-          bits = 6'(bit_index + 1);
+      above = magnitude;
+      for (int span = 1; span < 42; span = span * 2) begin
+        for (int bit_index = 0; bit_index + span < 42; bit_index++) begin
+          above[bit_index] = above[bit_index] | above[bit_index + span];
         end
       end
+    end
+
+    assign top = above & ~{1'b0, above[41:1]};
+
+    for (genvar digit = 0; digit < 6; digit++) begin : g_bits
+      logic [41:0] weight;
+
+      for (genvar bit_index = 0; bit_index < 42; bit_index++) begin : g_weight
+        assign weight[bit_index] = 1'(((bit_index + 1) >> digit) & 1);
+      end
+
+      assign bits[digit] = |(top & weight);
     end
 
     always_ff @(posedge datapath_clock) begin

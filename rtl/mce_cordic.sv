@@ -17,6 +17,8 @@ module mce_cordic (
   output logic              phase_valid,
   output logic [1:0]        phase_region,
   output logic [3:0][15:0]  phase,
+  output logic              next_valid,
+  output logic [1:0]        next_region,
   output logic              out_valid,
   output logic [1:0]        out_region,
   output logic [3:0][19:0]  out_x,
@@ -59,6 +61,10 @@ module mce_cordic (
   logic [1:0]           rotate_region [ROTATIONS];
 
   logic              datapath_clock;
+
+  // A rotation result leaves in the cycle after next_valid
+  assign next_valid = rotate_live[ROTATIONS-1];
+  assign next_region = rotate_region[ROTATIONS-1];
 
   assign vector_done = vector_live[STAGES-1] && (vector_round[STAGES-1] == 2'd3);
   assign phase_valid = vector_done;
@@ -110,35 +116,34 @@ module mce_cordic (
     // A[15] = 0 to z, so the phase is final after fifteen steps.
     assign phase[lane] = vector_zero[STAGES-1] ? 16'h0000 : vector_z[STAGES-1];
 
-    // Vectoring, step 4 * round + stage
+    // Vectoring, step 4 * round + stage. Each lane keeps the round one-hot in
+    // registers of its own, so that the shift select has a small load.
+    logic [STAGES-1:0][3:0] round_hot;
+
+    (* keep *)
+    always_ff @(posedge datapath_clock) begin
+      round_hot[0] <= in_valid ? 4'b0001 : {round_hot[STAGES-1][2:0], round_hot[STAGES-1][3]};
+      for (int stage = 1; stage < STAGES; stage++) begin
+        round_hot[stage] <= round_hot[stage-1];
+      end
+    end
+
     for (genvar stage = 0; stage < STAGES; stage++) begin : g_vector
       logic signed [19:0] shifted_x;
       logic signed [19:0] shifted_y;
       logic        [15:0] angle;
 
       always_comb begin
-        case (vector_round[stage])
-          2'd0: begin
-            shifted_x = vector_x[stage] >>> stage;
-            shifted_y = vector_y[stage] >>> stage;
-            angle = atan_step(stage);
+        shifted_x = '0;
+        shifted_y = '0;
+        angle = '0;
+        for (int round = 0; round < 4; round++) begin
+          if (round_hot[stage][round]) begin
+            shifted_x = shifted_x | (vector_x[stage] >>> (stage + 4 * round));
+            shifted_y = shifted_y | (vector_y[stage] >>> (stage + 4 * round));
+            angle = angle | atan_step(stage + 4 * round);
           end
-          2'd1: begin
-            shifted_x = vector_x[stage] >>> (stage + 4);
-            shifted_y = vector_y[stage] >>> (stage + 4);
-            angle = atan_step(stage + 4);
-          end
-          2'd2: begin
-            shifted_x = vector_x[stage] >>> (stage + 8);
-            shifted_y = vector_y[stage] >>> (stage + 8);
-            angle = atan_step(stage + 8);
-          end
-          default: begin
-            shifted_x = vector_x[stage] >>> (stage + 12);
-            shifted_y = vector_y[stage] >>> (stage + 12);
-            angle = atan_step(stage + 12);
-          end
-        endcase
+        end
       end
 
       always_comb begin
@@ -236,29 +241,89 @@ module mce_cordic (
       end
     end
 
-    // Two steps of x and y with directions known from the register
+    // Two steps of x and y with directions known from the register, as one
+    // carry-save sum. The second step shifts the first step's result right by
+    // k = FIRST + 1, and (u + v + c) >>> k is (u >>> k) + (v >>> k) plus the
+    // carry out of the low k bits, so each new value is the sum of four
+    // shifted operands, that carry and constant ones, with one adder. The
+    // identity holds because x and y never leave 20 bits.
     for (genvar stage = 0; stage < ROTATIONS; stage++) begin : g_rotate
       localparam int FIRST = 2 * stage;
+      localparam int SECOND = FIRST + 1;
 
-      logic signed [19:0] middle_x;
-      logic signed [19:0] middle_y;
+      logic        first;
+      logic        second;
+      logic [19:0] x;
+      logic [19:0] y;
+      logic [19:0] x_term;
+      logic [19:0] y_term;
+      logic        x_one;
+      logic        y_one;
 
-      always_comb begin
-        if (rotate_sign[stage][1]) begin
-          middle_x = rotate_x[stage] - (rotate_y[stage] >>> FIRST);
-          middle_y = rotate_y[stage] + (rotate_x[stage] >>> FIRST);
-        end else begin
-          middle_x = rotate_x[stage] + (rotate_y[stage] >>> FIRST);
-          middle_y = rotate_y[stage] - (rotate_x[stage] >>> FIRST);
-        end
-        if (rotate_sign[stage][0]) begin
-          rotate_next_x[stage] = middle_x - (middle_y >>> (FIRST + 1));
-          rotate_next_y[stage] = middle_y + (middle_x >>> (FIRST + 1));
-        end else begin
-          rotate_next_x[stage] = middle_x + (middle_y >>> (FIRST + 1));
-          rotate_next_y[stage] = middle_y - (middle_x >>> (FIRST + 1));
-        end
-      end
+      assign first = rotate_sign[stage][1];
+      assign second = rotate_sign[stage][0];
+      assign x = rotate_x[stage];
+      assign y = rotate_y[stage];
+
+      // First step: middle x = x + x_term + x_one, middle y = y + y_term + y_one
+      assign x_term = 20'(rotate_y[stage] >>> FIRST) ^ {20{first}};
+      assign x_one = first;
+      assign y_term = 20'(rotate_x[stage] >>> FIRST) ^ {20{!first}};
+      assign y_one = !first;
+
+      // Carries out of the low k bits of the middle values
+      logic [SECOND:0] x_low;
+      logic [SECOND:0] y_low;
+      logic            x_carry;
+      logic            y_carry;
+
+      assign x_low = (SECOND + 1)'(x[SECOND-1:0]) + (SECOND + 1)'(x_term[SECOND-1:0]) + (SECOND + 1)'(x_one);
+      assign y_low = (SECOND + 1)'(y[SECOND-1:0]) + (SECOND + 1)'(y_term[SECOND-1:0]) + (SECOND + 1)'(y_one);
+      assign x_carry = x_low[SECOND];
+      assign y_carry = y_low[SECOND];
+
+      // Second step's operands: the middle values shifted by k, without carry
+      logic [19:0] x_shift_y;
+      logic [19:0] x_shift_term;
+      logic [19:0] y_shift_x;
+      logic [19:0] y_shift_term;
+
+      assign x_shift_y = 20'(rotate_y[stage] >>> SECOND) ^ {20{second}};
+      assign x_shift_term = 20'($signed(y_term) >>> SECOND) ^ {20{second}};
+      assign y_shift_x = 20'(rotate_x[stage] >>> SECOND) ^ {20{!second}};
+      assign y_shift_term = 20'($signed(x_term) >>> SECOND) ^ {20{!second}};
+
+      // x: x + x_term + x_one -+ (middle y >>> k)
+      logic [19:0] x_save_1;
+      logic [19:0] x_keep_1;
+      logic [19:0] x_save_2;
+      logic [19:0] x_keep_2;
+      logic [18:0] x_majority_1;
+      logic [18:0] x_majority_2;
+
+      assign x_save_1 = x ^ x_term ^ x_shift_y;
+      assign x_majority_1 = (x[18:0] & x_term[18:0]) | (x[18:0] & x_shift_y[18:0]) | (x_term[18:0] & x_shift_y[18:0]);
+      assign x_keep_1 = {x_majority_1, x_one};
+      assign x_save_2 = x_save_1 ^ x_keep_1 ^ x_shift_term;
+      assign x_majority_2 = (x_save_1[18:0] & x_keep_1[18:0]) | (x_save_1[18:0] & x_shift_term[18:0]) | (x_keep_1[18:0] & x_shift_term[18:0]);
+      assign x_keep_2 = {x_majority_2, second};
+      assign rotate_next_x[stage] = x_save_2 + x_keep_2 + 20'(y_carry ^ second);
+
+      // y: y + y_term + y_one +- (middle x >>> k)
+      logic [19:0] y_save_1;
+      logic [19:0] y_keep_1;
+      logic [19:0] y_save_2;
+      logic [19:0] y_keep_2;
+      logic [18:0] y_majority_1;
+      logic [18:0] y_majority_2;
+
+      assign y_save_1 = y ^ y_term ^ y_shift_x;
+      assign y_majority_1 = (y[18:0] & y_term[18:0]) | (y[18:0] & y_shift_x[18:0]) | (y_term[18:0] & y_shift_x[18:0]);
+      assign y_keep_1 = {y_majority_1, y_one};
+      assign y_save_2 = y_save_1 ^ y_keep_1 ^ y_shift_term;
+      assign y_majority_2 = (y_save_1[18:0] & y_keep_1[18:0]) | (y_save_1[18:0] & y_shift_term[18:0]) | (y_keep_1[18:0] & y_shift_term[18:0]);
+      assign y_keep_2 = {y_majority_2, !second};
+      assign rotate_next_y[stage] = y_save_2 + y_keep_2 + 20'(x_carry ^ !second);
     end
 
     always_ff @(posedge datapath_clock) begin

@@ -12,6 +12,8 @@ module mce_correction (
   input  logic              phase_valid,
   input  logic [1:0]        phase_region,
   input  logic [3:0][15:0]  phase,
+  input  logic              rotation_next_valid,
+  input  logic [1:0]        rotation_next_region,
   input  logic              rotation_valid,
   input  logic [1:0]        rotation_region,
   input  logic [3:0][19:0]  rotation_x,
@@ -27,17 +29,31 @@ module mce_correction (
 
   localparam logic signed [15:0] UNITY = 16'sd16384;
 
+  // radix-4 Booth digits {negative, two, one} of a signed value, digit 0 lowest
+  function automatic logic [23:0] booth(input logic signed [15:0] value);
+    logic [16:0] padded;
+    logic [2:0]  triple;
+    logic [23:0] digits;
+    padded = {value, 1'b0};
+    for (int digit = 0; digit < 8; digit++) begin
+      triple = padded[2*digit +: 3];
+      digits[3*digit] = triple[1] ^ triple[0];
+      digits[3*digit+1] = (triple == 3'b011) || (triple == 3'b100);
+      digits[3*digit+2] = triple[2];
+    end
+    return digits;
+  endfunction
+
   logic [3:1] busy;
   logic       datapath_clock;
+  logic       early_clock;
   logic       port_clock;
   logic       correct_q;
-  logic [15:0] gain_q;
   logic [1:0] region [3];
 
-  // Local copies of the loop's configuration, which holds still for a loop
+  // Local copy of the loop's setting, which holds still for a loop
   always_ff @(posedge clk) begin
     correct_q <= correct;
-    gain_q <= gain;
   end
 
   always_ff @(posedge clk) begin
@@ -61,6 +77,13 @@ module mce_correction (
     region[2] <= region[1];
   end
 
+  mce_clock_gate u_early_gate (
+    .clk       (clk),
+    .enable    (rotation_next_valid),
+    .scan_en   (scan_en),
+    .clk_gated (early_clock)
+  );
+
   mce_clock_gate u_port_gate (
     .clk       (clk),
     .enable    (rotation_valid),
@@ -80,6 +103,7 @@ module mce_correction (
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     logic signed [15:0] angle;
+    logic        [23:0] gain_digits;
     logic        [31:0] product_sum;
     logic        [31:0] product_carry;
     logic        [31:0] sum_q;
@@ -98,15 +122,23 @@ module mce_correction (
       angle <= signed'(phase[lane]);
     end
 
+    // The gain, like the setting, holds still for a loop, so each lane keeps
+    // it Booth recoded in registers of its own.
+    (* keep *)
+    always_ff @(posedge clk) begin
+      gain_digits <= booth(gain);
+    end
+
     // (p * gain + 32768) in carry-save form
     mce_slice_multiply #(
-      .TERMS  (1),
-      .A_BITS (16),
-      .B_BITS (16),
-      .WIDTH  (32)
+      .TERMS   (1),
+      .A_BITS  (16),
+      .B_BITS  (16),
+      .WIDTH   (32),
+      .RECODED (1'b1)
     ) u_multiply (
       .multiplicand (angle),
-      .multiplier   (gain_q),
+      .multiplier   (gain_digits),
       .addend       (32'd32768),
       .sum          (product_sum),
       .carry        (product_carry)
@@ -147,9 +179,14 @@ module mce_correction (
     logic               unit;
     logic        [15:0] chosen;
 
-    assign flip = negate[rotation_region];
-    assign unit = !correct_q || zero[rotation_region];
-    assign chosen = correct_q ? displacement[rotation_region] : 16'd0;
+    // The region's flags and displacement are picked in the cycle before its
+    // rotation arrives. Nothing writes them between the two cycles, because
+    // the next loop comes at least 16 cycles later.
+    always_ff @(posedge early_clock) begin
+      flip <= negate[rotation_next_region];
+      unit <= !correct_q || zero[rotation_next_region];
+      chosen <= correct_q ? displacement[rotation_next_region] : 16'd0;
+    end
     assign round_x = ((flip ? ~rotation_x[lane] : rotation_x[lane]) + 20'sd8) >>> 4;
     assign round_y = ((flip ? ~rotation_y[lane] : rotation_y[lane]) + 20'sd8) >>> 4;
 

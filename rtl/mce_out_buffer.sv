@@ -9,6 +9,7 @@ module mce_out_buffer
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               port_rst_n,
   input  logic               scan_en,
   input  logic [3:0]         res_valid,
   input  logic [3:0][127:0]  res_data,
@@ -81,6 +82,7 @@ module mce_out_buffer
   logic [7:0]   read_address;
 
   logic         out_valid_q;
+  logic         last_q;
   logic         read_sent;
   logic         read_done;
   logic         read_valid;
@@ -92,7 +94,15 @@ module mce_out_buffer
   assign to_fifo = arrive_valid && (stored == 9'd0) && !read_sent && !read_done && !read_valid && (alloc_count != 4'd8);
   assign to_memory = arrive_valid && !to_fifo;
   assign read_issue = (stored != 9'd0) && !to_memory && (alloc_count != 4'd8);
-  assign load = slot_full[read_pointer] && (!out_valid_q || out_ready);
+  // The port is shut from the assertion of the core reset, which reaches this
+  // logic only through the reset stages, until this logic is out of reset, so
+  // no beat leaves in between.
+  logic port_open;
+  logic ready;
+
+  assign port_open = port_rst_n && rst_n;
+  assign ready = out_ready && port_open;
+  assign load = slot_full[read_pointer] && (!out_valid_q || ready);
 
   // Memory port registers and read pipeline
   logic         memory_enable;
@@ -277,10 +287,10 @@ module mce_out_buffer
       if (load) begin
         out_valid_q <= 1'b1;
         beat_count <= beat_count + 10'd1;
-      end else if (out_ready) begin
+      end else if (ready) begin
         out_valid_q <= 1'b0;
       end
-      tile_sent <= out_valid_q && out_ready && out_last;
+      tile_sent <= out_valid_q && ready && last_q;
     end
   end
 
@@ -291,14 +301,15 @@ module mce_out_buffer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_tile <= 8'd0;
-      out_last <= 1'b0;
+      last_q <= 1'b0;
     end else if (load) begin
       out_tile <= tile_tags[tile_head];
-      out_last <= (beat_count == 10'(BEATS_PER_ANGLE - 1));
+      last_q <= (beat_count == 10'(BEATS_PER_ANGLE - 1));
     end
   end
 
-  assign out_valid = out_valid_q && rst_n;
+  assign out_valid = out_valid_q && port_open;
+  assign out_last = last_q && port_open;
 
   // Room for a group once every claimed beat is counted. While the memory holds
   // beats and the FIFO is draining, claims wait, so that the single port serves
@@ -310,7 +321,7 @@ module mce_out_buffer
       reserved <= 9'd0;
       group_room <= 1'b0;
     end else begin
-      reserved <= reserved + (group_claim ? 9'd8 : 9'd0) - {8'd0, out_valid_q && out_ready};
+      reserved <= reserved + (group_claim ? 9'd8 : 9'd0) - {8'd0, out_valid_q && ready};
       group_room <= (reserved <= 9'(DEPTH - 8)) && ((stored == 9'd0) || (&slot_full));
     end
   end

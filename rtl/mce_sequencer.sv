@@ -520,6 +520,22 @@ module mce_sequencer
     end
   end
 
+  // The counters count registered pulses: the tile's end comes from the
+  // output buffer at the far end of the spine, and the abandon from the tag
+  // check through the skid buffer's head.
+  logic tile_sent_q;
+  logic abandon_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tile_sent_q <= 1'b0;
+      abandon_q <= 1'b0;
+    end else begin
+      tile_sent_q <= tile_sent;
+      abandon_q <= abandon;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tiles <= 16'd0;
@@ -534,10 +550,10 @@ module mce_sequencer
       loop_max <= 8'd0;
       loop_count <= 8'd0;
     end else begin
-      if (tile_sent) begin
+      if (tile_sent_q) begin
         tiles <= tiles + 16'd1;
       end
-      if (abandon) begin
+      if (abandon_q) begin
         abandoned <= abandoned + 16'd1;
       end
 

@@ -45,6 +45,27 @@ module mce_slice
   // Scan chains are stitched into the netlist after placement.
   assign scan_out = '0;
 
+  // Core reset: the port register, then a register for each unit. The four
+  // are kept apart, since each is to be placed by the logic it resets.
+  localparam int INPUT = 0;
+  localparam int CTRL = 1;
+  localparam int CORR = 2;
+  localparam int APPLY = 3;
+
+  logic       reset_port_n;
+  logic [3:0] unit_reset_n;
+
+  always_ff @(posedge clk_core) begin
+    reset_port_n <= rst_core_n;
+  end
+
+  for (genvar unit = 0; unit < 4; unit++) begin : g_unit_reset
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      unit_reset_n[unit] <= reset_port_n;
+    end
+  end
+
   // input unit
   logic             read_enable;
   logic             read_buffer;
@@ -61,7 +82,7 @@ module mce_slice
 
   mce_slice_input u_input (
     .clk               (clk_core),
-    .rst_n             (rst_core_n),
+    .rst_n             (unit_reset_n[INPUT]),
     .scan_en           (scan_en),
     .dist_valid        (dist_valid),
     .dist_data         (dist_data),
@@ -108,7 +129,7 @@ module mce_slice
 
   mce_slice_ctrl u_ctrl (
     .clk               (clk_core),
-    .rst_n             (rst_core_n),
+    .rst_n             (unit_reset_n[CTRL]),
     .scan_en           (scan_en),
     .seq_corr_start    (seq_corr_start),
     .seq_apply_start   (seq_apply_start),
@@ -155,7 +176,7 @@ module mce_slice
   // correlator
   mce_slice_corr u_corr (
     .clk          (clk_core),
-    .rst_n        (rst_core_n),
+    .rst_n        (unit_reset_n[CORR]),
     .scan_en      (scan_en),
     .start        (corr_start),
     .read_request (corr_read_request),
@@ -180,7 +201,7 @@ module mce_slice
 
   mce_slice_apply u_apply (
     .clk                (clk_core),
-    .rst_n              (rst_core_n),
+    .rst_n              (unit_reset_n[APPLY]),
     .scan_en            (scan_en),
     .start              (apply_start),
     .start_buffer       (apply_buffer),

@@ -208,7 +208,7 @@ module mce_slice_apply (
   logic signed [9:0] window_floor;
   logic [4:0]        window_word;
   logic [4:0][2:0]   window_index;
-  logic [4:0][2:0]   window_index_q;
+  logic [3:0][2:0]   window_index_q;
 
   assign window_shift = first_angle ? 8'sd0 : $signed(correction_shift[stage_beat[2][7:6]]);
   assign window_base = 10'({stage_beat[2][7:3], 2'b00}) + 10'(window_shift);
@@ -243,61 +243,67 @@ module mce_slice_apply (
     assign window_index[tap] = 3'(position_clamped - {window_word, 2'b00});
   end
 
-  always_ff @(posedge clk) begin
-    window_index_q <= window_index;
+  // Neighbouring taps read the same sample only where the line is clamped;
+  // otherwise the right tap is the next sample.
+  logic [3:0] window_flat;
+  logic [3:0] window_flat_q;
+
+  for (genvar tap = 0; tap < 4; tap++) begin : g_flat
+    assign window_flat[tap] = (window_index[tap+1] == window_index[tap]);
   end
 
-  // stage 3: buffer words registered, samples picked and differenced
-  logic         buffer_0_clock;
-  logic         buffer_1_clock;
-  logic [127:0] buffer_0_q;
-  logic [127:0] buffer_1_q;
+  always_ff @(posedge clk) begin
+    window_index_q <= window_index[3:0];
+    window_flat_q <= window_flat;
+  end
+
+  // stage 3: buffer word registered, samples picked and differenced
+  logic         word_clock;
   logic [127:0] word_b;
   logic [127:0] word_a;
 
-  mce_clock_gate u_buffer_0_gate (
+  mce_clock_gate u_word_gate (
     .clk       (clk),
-    .enable    (stage_valid[2] && !buffer_select),
+    .enable    (stage_valid[2]),
     .scan_en   (scan_en),
-    .clk_gated (buffer_0_clock)
+    .clk_gated (word_clock)
   );
 
-  mce_clock_gate u_buffer_1_gate (
-    .clk       (clk),
-    .enable    (stage_valid[2] && buffer_select),
-    .scan_en   (scan_en),
-    .clk_gated (buffer_1_clock)
-  );
-
-  always_ff @(posedge buffer_0_clock) begin
-    buffer_0_q <= buffer_0_read_data;
+  // The buffer is picked ahead of the capture register. buffer_select is set
+  // at the start and holds still through the read, so this path is the macro
+  // read and one multiplexer.
+  always_ff @(posedge word_clock) begin
+    word_b <= buffer_select ? buffer_1_read_data : buffer_0_read_data;
   end
-
-  always_ff @(posedge buffer_1_clock) begin
-    buffer_1_q <= buffer_1_read_data;
-  end
-
-  assign word_b = buffer_select ? buffer_1_q : buffer_0_q;
 
   always_ff @(posedge clk) begin
     word_a <= word_b;
   end
 
+  // Differences of neighbouring samples are formed before the pick, so the
+  // subtractors do not wait for the window index.
   logic [255:0]     window;
+  logic [7:0][33:0] neighbour_step;
   logic [3:0][31:0] start_sample;
   logic [3:0][33:0] sample_step;
 
   assign window = {word_b, word_a};
 
-  for (genvar sample = 0; sample < 4; sample++) begin : g_sample
+  for (genvar sample = 0; sample < 7; sample++) begin : g_neighbour
     logic [31:0] left;
     logic [31:0] right;
 
-    assign left = window[32*window_index_q[sample] +: 32];
-    assign right = window[32*window_index_q[sample+1] +: 32];
-    assign start_sample[sample] = left;
-    assign sample_step[sample][16:0] = 17'($signed(right[15:0])) - 17'($signed(left[15:0]));
-    assign sample_step[sample][33:17] = 17'($signed(right[31:16])) - 17'($signed(left[31:16]));
+    assign left = window[32*sample +: 32];
+    assign right = window[32*(sample+1) +: 32];
+    assign neighbour_step[sample][16:0] = 17'($signed(right[15:0])) - 17'($signed(left[15:0]));
+    assign neighbour_step[sample][33:17] = 17'($signed(right[31:16])) - 17'($signed(left[31:16]));
+  end
+
+  assign neighbour_step[7] = '0;
+
+  for (genvar sample = 0; sample < 4; sample++) begin : g_sample
+    assign start_sample[sample] = window[32*window_index_q[sample] +: 32];
+    assign sample_step[sample] = window_flat_q[sample] ? 34'd0 : neighbour_step[window_index_q[sample]];
   end
 
   // The first item of a beat takes samples 0 and 1 straight from the window,
@@ -357,9 +363,6 @@ module mce_slice_apply (
   logic [8:0]  frac;
   logic [15:0] cosine;
   logic [15:0] sine;
-  logic [14:0] frac_digits;
-  logic [23:0] cosine_digits;
-  logic [23:0] sine_digits;
 
   always_comb begin
     if (first_angle) begin
@@ -371,12 +374,6 @@ module mce_slice_apply (
       cosine = correction_cos[stage_beat[5][7:6]];
       sine = correction_sin[stage_beat[5][7:6]];
     end
-  end
-
-  always_ff @(posedge clk) begin
-    frac_digits <= 15'(booth(18'(frac)));
-    cosine_digits <= 24'(booth(18'($signed(cosine))));
-    sine_digits <= 24'(booth(18'($signed(sine))));
   end
 
   // The stored word arrives while the first item is at stage 7 and must
@@ -422,6 +419,41 @@ module mce_slice_apply (
 
   for (genvar pair = 0; pair < 2; pair++) begin : g_pair
 
+    // Every multiplier and the accumulate select of each pair have their own
+    // copies of the digits and selects, to keep the fan-out off these stages.
+    logic [23:0] cosine_i_digits;
+    logic [23:0] sine_i_digits;
+    logic [23:0] cosine_q_digits;
+    logic [23:0] sine_q_digits;
+    logic        stored_zero;
+    logic        stored_upper;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      cosine_i_digits <= 24'(booth(18'($signed(cosine))));
+      sine_i_digits <= 24'(booth(18'($signed(sine))));
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      cosine_q_digits <= 24'(booth(18'($signed(cosine))));
+      sine_q_digits <= 24'(booth(18'($signed(sine))));
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        stored_zero <= 1'b0;
+      end else if (start) begin
+        stored_zero <= (start_angle == 3'd0);
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      stored_upper <= stage_half[7];
+    end
+
     // stage 5: interpolation, x0*256 + (x1-x0)*frac equals x0*(256-frac) + x1*frac
     logic [31:0] left_word;
     logic [33:0] step_word;
@@ -431,9 +463,15 @@ module mce_slice_apply (
     assign step_word = item_step[pair];
 
     for (genvar part = 0; part < 2; part++) begin : g_interpolate
+      logic [14:0] frac_digits;
       logic [26:0] blend_sum;
       logic [26:0] blend_carry;
       logic [26:0] blend;
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        frac_digits <= 15'(booth(18'(frac)));
+      end
 
       mce_slice_multiply #(
         .TERMS   (1),
@@ -478,7 +516,7 @@ module mce_slice_apply (
       .RECODED (1'b1)
     ) u_rotate_i (
       .multiplicand ({value_q, value_i}),
-      .multiplier   ({sine_digits, cosine_digits}),
+      .multiplier   ({sine_i_digits, cosine_i_digits}),
       .addend       (34'd8192),
       .sum          (rotated_i_sum),
       .carry        (rotated_i_carry)
@@ -493,7 +531,7 @@ module mce_slice_apply (
       .RECODED (1'b1)
     ) u_rotate_q (
       .multiplicand ({value_i, value_q}),
-      .multiplier   ({sine_digits, cosine_digits}),
+      .multiplier   ({sine_q_digits, cosine_q_digits}),
       .addend       (34'd8192),
       .sum          (rotated_q_sum),
       .carry        (rotated_q_carry)
@@ -525,10 +563,10 @@ module mce_slice_apply (
     logic signed [23:0] stored_q;
 
     always_comb begin
-      if (first_angle) begin
+      if (stored_zero) begin
         stored_i = '0;
         stored_q = '0;
-      end else if (stage_half[8]) begin
+      end else if (stored_upper) begin
         stored_i = $signed(acc_i_q[24*(pair+2) +: 24]);
         stored_q = $signed(acc_q_q[24*(pair+2) +: 24]);
       end else begin

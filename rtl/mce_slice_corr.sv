@@ -188,7 +188,7 @@ module mce_slice_corr (
 
   // item flags through the lane pipeline: operands, products, lane terms
   logic [3:1] stage_valid;
-  logic [3:1] stage_first;
+  logic [2:1] stage_first;
   logic [3:1] stage_last;
   logic [1:0] stage_region [3:1];
   logic       item_first;
@@ -206,7 +206,7 @@ module mce_slice_corr (
   end
 
   always_ff @(posedge clk) begin
-    stage_first <= {stage_first[2:1], item_first};
+    stage_first <= {stage_first[1], item_first};
     stage_last <= {stage_last[2:1], item_last};
     stage_region[1] <= item_word[4:3];
     stage_region[2] <= stage_region[1];
@@ -304,11 +304,20 @@ module mce_slice_corr (
   logic signed [39:0] next_i;
   logic signed [39:0] next_q;
 
-  assign next_i = (stage_first[3] ? 40'sd0 : sum_i) + 40'(lane_sum_i);
-  assign next_q = (stage_first[3] ? 40'sd0 : sum_q) + 40'(lane_sum_q);
+  assign next_i = sum_i + 40'(lane_sum_i);
+  assign next_q = sum_q + 40'(lane_sum_q);
+
+  // The sum is cleared as a region's first term enters the last stage, so
+  // the adder takes it straight from the register.
+  logic clear_sum;
+
+  assign clear_sum = stage_valid[2] && stage_first[2];
 
   always_ff @(posedge clk) begin
-    if (stage_valid[3]) begin
+    if (clear_sum) begin
+      sum_i <= 40'sd0;
+      sum_q <= 40'sd0;
+    end else if (stage_valid[3]) begin
       sum_i <= next_i;
       sum_q <= next_q;
     end

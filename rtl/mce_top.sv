@@ -5,7 +5,11 @@ module mce_top
   input  logic         clk_core,
   input  logic         rst_core_n,
   input  logic         hclk,
+  // Besides the synchronizer, the AHB slave samples hresetn to hold a
+  // transfer that arrives during the reset release.
+  /* verilator lint_off SYNCASYNCNET */
   input  logic         hresetn,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic         scan_en,
   input  logic         scan_mode,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -49,14 +53,14 @@ module mce_top
 );
 
   // Resets
-  logic core_rst_n;
+  logic core_port_n;
   logic fabric_rst_n;
 
   mce_reset_sync u_core_reset (
     .clk         (clk_core),
     .rst_async_n (rst_core_n),
     .scan_mode   (scan_mode),
-    .rst_sync_n  (core_rst_n)
+    .rst_sync_n  (core_port_n)
   );
 
   mce_reset_sync u_fabric_reset (
@@ -65,6 +69,45 @@ module mce_top
     .scan_mode   (scan_mode),
     .rst_sync_n  (fabric_rst_n)
   );
+
+  // Core reset stages. The synchronizer's output gates the stream ports at
+  // once and goes to each slice through a port register on either side and a
+  // register for each of the slice's units. The top's own logic takes the same
+  // three stages, so that every clk_core register leaves reset in one cycle.
+  // The duplicated registers are kept apart, since each is to be placed by
+  // the logic it resets.
+  localparam int BF_INPUT = 0;
+  localparam int DISTRIBUTOR = 1;
+  localparam int SEQUENCER = 2;
+  localparam int CORE_REGS = 3;
+  localparam int COMBINE = 4;
+  localparam int CORDIC = 5;
+  localparam int CORRECTION = 6;
+  localparam int OUT_BUFFER = 7;
+
+  logic       core_reset_1;
+  logic       core_reset_2;
+  logic [7:0] unit_reset_n;
+  logic [3:0] slice_reset_n;
+
+  always_ff @(posedge clk_core) begin
+    core_reset_1 <= core_port_n;
+    core_reset_2 <= core_reset_1;
+  end
+
+  for (genvar unit = 0; unit < 8; unit++) begin : g_unit_reset
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      unit_reset_n[unit] <= core_reset_2;
+    end
+  end
+
+  for (genvar slice = 0; slice < 4; slice++) begin : g_slice_reset
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      slice_reset_n[slice] <= core_port_n;
+    end
+  end
 
   // Slice ports
   logic [3:0]             dist_valid;
@@ -100,7 +143,7 @@ module mce_top
 
   mce_slice u_slice_0 (
     .clk_core         (clk_core),
-    .rst_core_n       (core_rst_n),
+    .rst_core_n       (slice_reset_n[0]),
     .scan_en          (scan_en),
     .scan_mode        (scan_mode),
     .scan_in          (scan_in[1:0]),
@@ -136,7 +179,7 @@ module mce_top
 
   mce_slice u_slice_1 (
     .clk_core         (clk_core),
-    .rst_core_n       (core_rst_n),
+    .rst_core_n       (slice_reset_n[1]),
     .scan_en          (scan_en),
     .scan_mode        (scan_mode),
     .scan_in          (scan_in[3:2]),
@@ -172,7 +215,7 @@ module mce_top
 
   mce_slice u_slice_2 (
     .clk_core         (clk_core),
-    .rst_core_n       (core_rst_n),
+    .rst_core_n       (slice_reset_n[2]),
     .scan_en          (scan_en),
     .scan_mode        (scan_mode),
     .scan_in          (scan_in[5:4]),
@@ -208,7 +251,7 @@ module mce_top
 
   mce_slice u_slice_3 (
     .clk_core         (clk_core),
-    .rst_core_n       (core_rst_n),
+    .rst_core_n       (slice_reset_n[3]),
     .scan_en          (scan_en),
     .scan_mode        (scan_mode),
     .scan_in          (scan_in[7:6]),
@@ -265,6 +308,7 @@ module mce_top
   mce_ahb_slave u_ahb_slave (
     .clk            (hclk),
     .rst_n          (fabric_rst_n),
+    .hresetn        (hresetn),
     .ahb_hsel       (ahb_hsel),
     .ahb_haddr      (ahb_haddr),
     .ahb_htrans     (ahb_htrans),
@@ -309,7 +353,7 @@ module mce_top
 
   mce_core_regs u_core_regs (
     .clk              (clk_core),
-    .rst_n            (core_rst_n),
+    .rst_n            (unit_reset_n[CORE_REGS]),
     .config_request   (config_request),
     .config_transfer  (config_transfer),
     .config_ack       (config_ack),
@@ -346,7 +390,8 @@ module mce_top
 
   mce_bf_input u_bf_input (
     .clk           (clk_core),
-    .rst_n         (core_rst_n),
+    .rst_n         (unit_reset_n[BF_INPUT]),
+    .port_rst_n    (core_port_n),
     .scan_en       (scan_en),
     .bf_valid      (bf_valid),
     .bf_ready      (bf_ready),
@@ -369,7 +414,7 @@ module mce_top
 
   mce_distributor u_distributor (
     .clk            (clk_core),
-    .rst_n          (core_rst_n),
+    .rst_n          (unit_reset_n[DISTRIBUTOR]),
     .scan_en        (scan_en),
     .beat_valid     (beat_valid),
     .beat_data      (head_data),
@@ -397,7 +442,7 @@ module mce_top
 
   mce_sequencer u_sequencer (
     .clk              (clk_core),
-    .rst_n            (core_rst_n),
+    .rst_n            (unit_reset_n[SEQUENCER]),
     .head_valid       (head_valid),
     .head_tile        (head_tile),
     .head_angle       (head_angle),
@@ -449,6 +494,8 @@ module mce_top
   logic              phase_valid;
   logic [1:0]        phase_region;
   logic [3:0][15:0]  phase;
+  logic              rotation_next_valid;
+  logic [1:0]        rotation_next_region;
   logic              rotation_valid;
   logic [1:0]        rotation_region;
   logic [3:0][19:0]  rotation_x;
@@ -456,7 +503,7 @@ module mce_top
 
   mce_combine u_combine (
     .clk         (clk_core),
-    .rst_n       (core_rst_n),
+    .rst_n       (unit_reset_n[COMBINE]),
     .scan_en     (scan_en),
     .smooth      (loop_smooth),
     .corr_valid  (corr_valid),
@@ -474,7 +521,7 @@ module mce_top
 
   mce_cordic u_cordic (
     .clk          (clk_core),
-    .rst_n        (core_rst_n),
+    .rst_n        (unit_reset_n[CORDIC]),
     .scan_en      (scan_en),
     .in_valid     (combine_valid),
     .in_region    (combine_region),
@@ -485,6 +532,8 @@ module mce_top
     .phase_valid  (phase_valid),
     .phase_region (phase_region),
     .phase        (phase),
+    .next_valid   (rotation_next_valid),
+    .next_region  (rotation_next_region),
     .out_valid    (rotation_valid),
     .out_region   (rotation_region),
     .out_x        (rotation_x),
@@ -492,31 +541,34 @@ module mce_top
   );
 
   mce_correction u_correction (
-    .clk             (clk_core),
-    .rst_n           (core_rst_n),
-    .scan_en         (scan_en),
-    .correct         (loop_correct),
-    .gain            (loop_gain),
-    .phase_valid     (phase_valid),
-    .phase_region    (phase_region),
-    .phase           (phase),
-    .rotation_valid  (rotation_valid),
-    .rotation_region (rotation_region),
-    .rotation_x      (rotation_x),
-    .rotation_y      (rotation_y),
-    .last_out        (loop_last_out),
-    .disp_valid      (disp_valid),
-    .disp_region     (disp_region),
-    .disp_shift      (disp_shift),
-    .disp_frac       (disp_frac),
-    .disp_cos        (disp_cos),
-    .disp_sin        (disp_sin)
+    .clk                  (clk_core),
+    .rst_n                (unit_reset_n[CORRECTION]),
+    .scan_en              (scan_en),
+    .correct              (loop_correct),
+    .gain                 (loop_gain),
+    .phase_valid          (phase_valid),
+    .phase_region         (phase_region),
+    .phase                (phase),
+    .rotation_next_valid  (rotation_next_valid),
+    .rotation_next_region (rotation_next_region),
+    .rotation_valid       (rotation_valid),
+    .rotation_region      (rotation_region),
+    .rotation_x           (rotation_x),
+    .rotation_y           (rotation_y),
+    .last_out             (loop_last_out),
+    .disp_valid           (disp_valid),
+    .disp_region          (disp_region),
+    .disp_shift           (disp_shift),
+    .disp_frac            (disp_frac),
+    .disp_cos             (disp_cos),
+    .disp_sin             (disp_sin)
   );
 
   // Output
   mce_out_buffer u_out_buffer (
     .clk           (clk_core),
-    .rst_n         (core_rst_n),
+    .rst_n         (unit_reset_n[OUT_BUFFER]),
+    .port_rst_n    (core_port_n),
     .scan_en       (scan_en),
     .res_valid     (res_valid),
     .res_data      (res_data),
