@@ -287,6 +287,54 @@ def phase_zero_tile(rng):
 
 PHASE_ZERO_TILE = 0x57
 
+# Faint still tiles: peak of the tile, then the brightness of regions 0 to 3
+# in sixteenths. The decimated RMS of the regions runs from about 8,000 LSB
+# down to 4 LSB.
+FAINT_TILES = ((0x58, 32000), (0x59, 2000), (0x5A, 125))
+FAINT_BRIGHTNESS = (16, 8, 4, 2)
+
+# Bound on the phase of a still region whose decimated samples have an RMS
+# magnitude of R LSB: the arctangent's own 4 LSB plus a quarter turn over R.
+ARCTAN_LSB = 4
+FAINT_PHASE_SCALE = 16384
+
+
+def faint_tile(rng, peak):
+    """Eight identical angles of speckle, each region dimmer than the one before."""
+    brightness = np.tile(FAINT_BRIGHTNESS, (model.SLICES, 1))
+    image = motion_tile(rng, 1, peak=peak, brightness=brightness)[0]
+    return [image] * model.MAX_ANGLES
+
+
+def region_rms(image):
+    """RMS magnitude of the decimated samples of each region over all 32 lines."""
+    decimated = model.decimate(image).astype(np.float64)
+    power = (decimated * decimated).sum(axis=0)
+    return [math.sqrt(power[:, 8 * region:8 * region + 8].mean()) for region in range(model.REGIONS)]
+
+
+def rounded_reference(total, angle):
+    """The reference with a rounded shift instead of the floor, for comparison only."""
+    shift = model.reference_shift(angle)
+    return model.sat16((model.decimate(total) + (1 << (shift - 1))) >> shift)
+
+
+def faint_phases(images, reference=None):
+    """Largest phase magnitude of each region over angles 1 to 7 and the four slices."""
+    saved = model.update_reference
+    if reference is not None:
+        model.update_reference = reference
+    try:
+        state = model.compound(images)
+    finally:
+        model.update_reference = saved
+    phases = np.array([record.phases for record in state.records[1:]])
+    return np.abs(phases).max(axis=(0, 1))
+
+
+def faint_bound(rms):
+    return ARCTAN_LSB + FAINT_PHASE_SCALE / rms
+
 
 def case_still():
     case = Case("still", 51)
@@ -297,6 +345,11 @@ def case_still():
             case.commit(config)
         case.tile(images, 0x52 + index)
     case.tile(phase_zero_tile(case.rng), PHASE_ZERO_TILE)
+
+    # the reset configuration for the faint tiles
+    case.commit(model.RESET_CONFIG)
+    for tag, peak in FAINT_TILES:
+        case.tile(faint_tile(case.rng, peak), tag)
     return case
 
 
@@ -561,6 +614,33 @@ def check_still(case, engine):
     for row in record.phases:
         if row[0] or row[3] or not row[1] or not row[2]:
             raise RuntimeError(f"still: phases {row} do not put phase 0 beside turned regions")
+    check_faint(case, engine)
+
+
+def faint_table(case, engine):
+    """Rows of (tile, region, RMS, phase with the floor, phase with a rounded shift)."""
+    sent = {tile.tile: tile for tile in engine.tiles if tile.fate == "sent"}
+    images = dict(case.tiles)
+    rows = []
+    for tag, _ in FAINT_TILES:
+        tile = sent[tag]
+        if tile.config != model.RESET_CONFIG:
+            raise RuntimeError(f"still: faint tile {tag:#x} is not bound to the reset configuration")
+        found = np.array([record.phases for record in tile.records[1:]])
+        floor = faint_phases(images[tag])
+        if not np.array_equal(np.abs(found).max(axis=(0, 1)), floor):
+            raise RuntimeError(f"still: faint tile {tag:#x} does not repeat its own phases")
+        rounded = faint_phases(images[tag], rounded_reference)
+        for region, rms in enumerate(region_rms(images[tag][0])):
+            rows.append((tag, region, rms, int(floor[region]), int(rounded[region])))
+    return rows
+
+
+def check_faint(case, engine):
+    for tag, region, rms, floor, _ in faint_table(case, engine):
+        if floor > faint_bound(rms):
+            raise RuntimeError(f"still: faint tile {tag:#x} region {region} (RMS {rms:.1f}) has phase {floor}, "
+                               f"over {faint_bound(rms):.0f}")
 
 
 def check_scaling(case, engine):
@@ -635,6 +715,13 @@ def summary(case, engine):
             f"output beats {len(engine.output)}  shift {min(shifts, default=0)}..{max(shifts, default=0)}")
 
 
+def print_faint(case, engine):
+    print("  faint still regions: tile, region, decimated RMS, largest phase (LSB) with the floor, "
+          "with a rounded shift, bound")
+    for tag, region, rms, floor, rounded in faint_table(case, engine):
+        print(f"  {tag:#04x} {region} {rms:8.1f} {floor:5d} {rounded:5d} {faint_bound(rms):7.0f}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("cases", nargs="*", help=f"cases to write (default: all of {', '.join(CASES)})")
@@ -655,6 +742,8 @@ def main():
             (folder / file_name).write_text(text)
         total += len(case.beats)
         print(summary(case, engine))
+        if name == "still":
+            print_faint(case, engine)
     print(f"{len(names)} cases, {total / 1024:.1f} angles of beats, "
           f"{time.perf_counter() - start:.1f} s")
 

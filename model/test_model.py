@@ -197,6 +197,39 @@ def test_reference_shift_table():
     assert reference[0, 0, 0] < 32767
 
 
+def test_faint_still_regions_stay_within_the_phase_bound():
+    # Forty draws of the still case's faint tiles. The floor of the reference
+    # shift is what makes faint regions turn: a rounded shift halves the error.
+    rng = np.random.RandomState(1000)
+    floor_total = 0
+    rounded_total = 0
+    for _ in range(40):
+        for _, peak in gen_cases.FAINT_TILES:
+            images = gen_cases.faint_tile(rng, peak)
+            floor = gen_cases.faint_phases(images)
+            rounded = gen_cases.faint_phases(images, gen_cases.rounded_reference)
+            for region, rms in enumerate(gen_cases.region_rms(images[0])):
+                assert floor[region] <= gen_cases.faint_bound(rms)
+                if rms >= 2000:
+                    assert floor[region] <= gen_cases.ARCTAN_LSB
+                if rms < 300:
+                    floor_total += floor[region]
+                    rounded_total += rounded[region]
+    assert floor_total > 1.5 * rounded_total
+
+
+def test_faint_check_refuses_a_turning_region():
+    case = gen_cases.Case("still", 5)
+    for tag, peak in gen_cases.FAINT_TILES:
+        images = gen_cases.faint_tile(case.rng, peak)
+        if peak == 2000:
+            images = [images[0]] + [gen_cases.rotate_region(image, 2, 0.01) for image in images[1:]]
+        case.tile(images, tag)
+    engine = model.run(case.beats, case.events)
+    with pytest.raises(RuntimeError, match="region 2"):
+        gen_cases.check_faint(case, engine)
+
+
 def test_default_gain_realigns_moved_speckle():
     rng = np.random.RandomState(4)
     scene = gen_cases.Scene(rng, np.full((model.SLICES, model.REGIONS), 16))
