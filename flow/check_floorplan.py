@@ -7,12 +7,18 @@ from pathlib import Path
 import odb
 
 LEVEL, FLOORPLAN, PLACED = sys.argv[1:4]
+REVISION = sys.argv[4] if len(sys.argv) > 4 else "1"
 ROOT = Path(__file__).resolve().parent.parent
 
 # Targets
 START_UTILISATION = 51.0
 UTILISATION_TOLERANCE = 0.5
 PLAIN_CHANNEL = 12.0
+# Revision 2 reshapes the slice to at most 56% and gives up 8% of revision
+# 1's die height along the south edge, at revision 1's width.
+REVISION_2_UTILISATION = 56.0
+REVISION_1_DIE = (475.17, 316.78)
+REVISION_2_SHARE = 0.08
 HALO = 2.0
 SIGNAL_LAYERS = {"mce_slice": "M5", "mce_top": "M7"}
 SUPPLY_LAYERS = {"mce_slice": "M5", "mce_top": "M9"}
@@ -228,8 +234,11 @@ def plain_gaps(block, macros, core):
 
 def check_slice(floorplan, block):
     start = utilisation(floorplan)
-    check(abs(start - START_UTILISATION) <= UTILISATION_TOLERANCE,
-          f"start utilisation {start:.1f}%, target {START_UTILISATION}%")
+    if REVISION == "2":
+        check(start <= REVISION_2_UTILISATION, f"start utilisation {start:.1f}%, at most {REVISION_2_UTILISATION}%")
+    else:
+        check(abs(start - START_UTILISATION) <= UTILISATION_TOLERANCE,
+              f"start utilisation {start:.1f}%, target {START_UTILISATION}%")
     print(f"start utilisation {start:.2f}% (scan netlist, taps and macros over the core)")
 
     core = box(block, block.getCoreArea())
@@ -264,7 +273,11 @@ def check_slice(floorplan, block):
 def check_top(block):
     die = box(block, block.getDieArea())
     width, height = die[2] - die[0], die[3] - die[1]
-    check(abs(width / height - 1.5) < 0.005, f"outline {width:.2f} x {height:.2f} is not 3:2")
+    if REVISION == "2":
+        check(abs(width - REVISION_1_DIE[0]) < 0.001 and height <= (1 - REVISION_2_SHARE) * REVISION_1_DIE[1] + 0.0005,
+              f"outline {width:.3f} x {height:.3f} does not give up {REVISION_2_SHARE:.0%} of revision 1's height")
+    else:
+        check(abs(width / height - 1.5) < 0.005, f"outline {width:.2f} x {height:.2f} is not 3:2")
     print(f"die {width:.2f} x {height:.2f} um")
 
     slices = {}

@@ -10,6 +10,7 @@ from pathlib import Path
 import odb
 
 LEVEL, FLOORPLAN, FINAL = sys.argv[1:4]
+REVISION = sys.argv[4] if len(sys.argv) > 4 else "1"
 ROOT = Path(__file__).resolve().parent.parent
 FLAT_REPORTS = Path(os.environ.get("FLAT_STA_DIR", ROOT / "build" / "targets" / "flat_sta"))
 
@@ -24,6 +25,11 @@ UTILISATION_TOLERANCE = 0.5
 OUTLINE_RATIO = 1.5
 OUTLINE_TOLERANCE = 0.005
 PLAIN_CHANNEL = 12.0
+# Revision 2: the slice at most 56%, and 8% of revision 1's die height given
+# up at revision 1's width
+REVISION_2_UTILISATION = 56.0
+REVISION_1_DIE = (475.17, 316.78)
+REVISION_2_SHARE = 0.08
 SLVT_SHARE = 35.0
 # Planned sizes after the first full pass, at one correlator lane: the
 # synthesized counts of 43,816 and 70,929 cells, rounded. They are counted on
@@ -68,7 +74,7 @@ def logic_cells(block):
 # check_floorplan.py measures utilisation, plain channels, the outline and the
 # pin places. Its figures and findings are taken into the table from its output.
 command = [shutil.which("openroad") or "openroad", "-exit", "-no_init", "-python",
-           str(ROOT / "flow" / "check_floorplan.py"), LEVEL, FLOORPLAN, FINAL]
+           str(ROOT / "flow" / "check_floorplan.py"), LEVEL, FLOORPLAN, FINAL, REVISION]
 try:
     result = subprocess.run(command, capture_output=True, text=True, timeout=900)
     output, status = result.stdout + result.stderr, result.returncode
@@ -113,7 +119,11 @@ signal_pins = [p for p in block.getBTerms() if p.getSigType() not in ("POWER", "
 
 if LEVEL == "mce_slice":
     value = figures.get("utilisation")
-    if value is None:
+    if REVISION == "2":
+        row("start utilisation", f"<= {REVISION_2_UTILISATION:.0f} %",
+            f"{value:.2f} %" if value is not None else "not measured",
+            judge(value <= REVISION_2_UTILISATION) if value is not None else "FAIL")
+    elif value is None:
         row("start utilisation", f"{START_UTILISATION:.0f} +/- {UTILISATION_TOLERANCE} %", "not measured", "FAIL")
     else:
         row("start utilisation", f"{START_UTILISATION:.0f} +/- {UTILISATION_TOLERANCE} %", f"{value:.2f} %",
@@ -126,7 +136,13 @@ if LEVEL == "mce_slice":
         f"{len(pin_findings)} off the edge" if verdict else "not measured", judge(not pin_findings) if verdict else "FAIL")
 
 elif LEVEL == "mce_top":
-    if "die" in figures:
+    if REVISION == "2":
+        width, height = die[2] - die[0], die[3] - die[1]
+        limit = (1 - REVISION_2_SHARE) * REVISION_1_DIE[1]
+        row("outline: 8% of the height given up", f"{REVISION_1_DIE[0]} x <= {limit:.4f} um",
+            f"{width:.3f} x {height:.3f} um",
+            judge(abs(width - REVISION_1_DIE[0]) < 0.001 and height <= limit + 0.0005))
+    elif "die" in figures:
         width, height = figures["die"]
         ratio = width / height
         row("outline 3:2, wider than tall", f"{OUTLINE_RATIO} +/- {OUTLINE_TOLERANCE}",
