@@ -238,7 +238,6 @@ module mce_tb;
     logic        select;
     logic [31:0] wdata;
     logic [3:0]  foreign_waits;
-    logic        first;
   } ahb_request_t;
 
   ahb_request_t ahb_queue [$];
@@ -257,6 +256,9 @@ module mce_tb;
   bit cancel_next;
   int foreign_left;
   int hclk_edges_in_reset;
+  int hclk_edges_released;
+  int data_held_waits;
+  int first_access_delay;
   real hclk_release_not_before;
   real hclk_release_phase;
   bit hclk_in_reset;
@@ -284,10 +286,14 @@ module mce_tb;
   logic [31:0] first_access_value;
   int first_access_id;
   int first_reads_served;
-  int first_reads_ignored;
+  int first_writes_served;
   bit hold_offer_in_reset;
   bit round_done;
   bit sweep_tile_sent;
+
+  // correlations that must have read the 64x256 of every slice
+  int tile_angles [$];
+  int correlations_done;
 
   // generated tiles
   int generated_sum_i [TILE_BEATS][4];
@@ -369,7 +375,8 @@ module mce_tb;
         #(core_release_phase);
         rst_core_n = 1'b1;
         core_in_reset = 1'b0;
-        release_guard = 2;
+        // two synchronizer edges and three reset stages
+        release_guard = 5;
         core_release_time = $realtime;
         force_offer = 1'b1;
       end
@@ -547,6 +554,7 @@ module mce_tb;
       tiles_out_epoch++;
       tiles_out_total++;
       out_last_times.push_back($realtime);
+      if (tile_angles.size() > 0) correlations_done += tile_angles.pop_front() - 1;
       status_evidence_times.push_back($realtime);
     end
   endtask
@@ -620,6 +628,7 @@ module mce_tb;
           if (track_position == TILE_BEATS) begin
             if (track_current[11]) begin
               tiles_completed++;
+              tile_angles.push_back(int'(track_current[10:8]) + 1);
               track_between_angles = 1'b0;
             end else begin
               track_between_angles = 1'b1;
@@ -700,6 +709,7 @@ module mce_tb;
     tiles_out_previous_epoch = tiles_out_epoch;
     tiles_out_epoch = 0;
     out_last_times.delete();
+    tile_angles.delete();
     abandoned_epoch = 0;
     abandoned_loose_epoch = 0;
     abandon_times.delete();
@@ -736,6 +746,7 @@ module mce_tb;
   task automatic on_fabric_reset();
     hclk_in_reset = 1'b1;
     hclk_edges_in_reset = 0;
+    hclk_edges_released = 0;
     shadow_ctrl = 2'b11;
     shadow_gain = 16'h0400;
     irq_enable = 2'b00;
@@ -805,7 +816,9 @@ module mce_tb;
     end
     cancel_next = 1'b0;
     if (!address_valid) begin
-      if (first_access_valid) begin
+      if (first_access_valid && first_access_delay > 0) begin
+        first_access_delay--;
+      end else if (first_access_valid) begin
         address_request = first_access;
         address_valid = 1'b1;
         first_access_valid = 1'b0;
@@ -835,7 +848,7 @@ module mce_tb;
     forever begin
       @(posedge hclk);
       hclk_cycle++;
-      if (!hresetn) hclk_edges_in_reset++;
+      if (!hresetn) hclk_edges_in_reset++; else hclk_edges_released++;
       #(hclk_three_quarters);
       hclk_sample();
     end
@@ -856,6 +869,7 @@ module mce_tb;
       address_valid = 1'b0;
       data_valid = 1'b0;
       data_waits = 0;
+      data_held_waits = 0;
       data_error_first = 1'b0;
       foreign_left = 0;
       cancel_next = 1'b0;
@@ -875,7 +889,7 @@ module mce_tb;
           if (data_error_first) fail($sformatf("ERROR response to address %h longer than two cycles", data_request.address));
           // Whether a COMMIT write sets commit is known only from hwdata, so
           // that ERROR may follow one wait state. Every other ERROR has none.
-          if (data_waits > (data_request.address == REG_COMMIT && data_request.write ? 1 : 0)) begin
+          if (data_waits > (data_request.address == REG_COMMIT && data_request.write ? 1 : 0) + data_held_waits) begin
             fail($sformatf("ERROR response to address %h after %0d wait states", data_request.address, data_waits));
           end
           data_error_first = 1'b1;
@@ -890,7 +904,7 @@ module mce_tb;
         complete_okay();
       end else begin
         data_waits++;
-        if (data_waits > 1) fail($sformatf("more than one wait state on address %h", data_request.address));
+        if (data_waits > 1 + data_held_waits) fail($sformatf("%0d wait states on address %h, at most %0d expected", data_waits, data_request.address, 1 + data_held_waits));
       end
     end else if (!ahb_hreadyout || ahb_hresp) begin
       fail("AHB slave not ready and OKAY outside its own data phase");
@@ -912,6 +926,10 @@ module mce_tb;
         data_valid = 1'b1;
         data_request = address_request;
         foreign_left = address_request.select ? 0 : int'(address_request.foreign_waits);
+        // An address phase that ends at the first or second edge after
+        // hresetn rises is held until the slave leaves its reset, which
+        // takes two edges (none in test mode).
+        data_held_waits = scan_mode || hclk_edges_released >= 2 ? 0 : 2 - hclk_edges_released;
       end else begin
         finish_request(address_request, RESULT_IGNORED, 32'h0);
       end
@@ -921,19 +939,18 @@ module mce_tb;
 
   task automatic complete_okay();
     if (data_request.write) begin
-      if (data_waits != (data_request.address == REG_COMMIT ? 1 : 0) && !data_request.first) begin
-        fail($sformatf("write to %h took %0d wait states", data_request.address, data_waits));
+      if (data_waits != (data_request.address == REG_COMMIT ? 1 : 0) + data_held_waits) begin
+        fail($sformatf("write to %h took %0d wait states, %0d expected", data_request.address, data_waits,
+                       (data_request.address == REG_COMMIT ? 1 : 0) + data_held_waits));
       end
       apply_write(data_request.address, data_request.wdata);
       irq_settle = 3;
       finish_request(data_request, RESULT_OKAY, 32'h0);
     end else begin
-      if (data_waits == 0 && data_request.first) begin
-        finish_request(data_request, RESULT_IGNORED, ahb_hrdata);
-      end else begin
-        if (data_waits != 1) fail($sformatf("read of %h took %0d wait states, one expected", data_request.address, data_waits));
-        finish_request(data_request, RESULT_OKAY, ahb_hrdata);
+      if (data_waits != 1 + data_held_waits) begin
+        fail($sformatf("read of %h took %0d wait states, %0d expected", data_request.address, data_waits, 1 + data_held_waits));
       end
+      finish_request(data_request, RESULT_OKAY, ahb_hrdata);
     end
   endtask
 
@@ -972,7 +989,6 @@ module mce_tb;
     request.select = select;
     request.wdata = wdata;
     request.foreign_waits = 4'(foreign_waits);
-    request.first = 1'b0;
     ahb_result_kind[request.id] = RESULT_WAITING;
     ahb_queue.push_back(request);
     return request.id;
@@ -1346,12 +1362,17 @@ module mce_tb;
     arm_first_transfer(chance(50));
   endtask
 
+  // The transfer goes on the bus in the first cycle after hresetn rises, or
+  // now and then in the second.
   task automatic arm_first_transfer(input bit write);
     ahb_request_t request;
+    logic [11:0] choices [3];
     ahb_next_id++;
     first_access_write = write;
-    first_access_address = first_access_write ? (chance(50) ? REG_IRQ_ENABLE : REG_CTRL) : REG_ID;
+    choices = write ? '{REG_GAIN, REG_CTRL, REG_IRQ_ENABLE} : '{REG_ID, REG_GAIN, REG_CTRL};
+    first_access_address = choices[$urandom_range(2)];
     first_access_value = $urandom;
+    first_access_delay = chance(25) ? 1 : 0;
     request.id = ahb_next_id;
     request.address = first_access_address;
     request.write = first_access_write;
@@ -1360,15 +1381,14 @@ module mce_tb;
     request.select = 1'b1;
     request.wdata = first_access_value;
     request.foreign_waits = 0;
-    request.first = 1'b1;
     first_access_id = request.id;
     ahb_result_kind[request.id] = RESULT_WAITING;
     first_access = request;
     first_access_valid = 1'b1;
   endtask
 
-  // After hresetn the first-cycle transfer may or may not have been taken,
-  // then every register holds its reset value.
+  // The transfer of the first cycle after hresetn is held and then served,
+  // and every other register holds its reset value.
   task automatic check_after_fabric_reset();
     int id;
     int kind;
@@ -1378,12 +1398,14 @@ module mce_tb;
 
     released = fabric_release_time;
     ahb_wait(first_access_id, kind, data);
-    if (kind == RESULT_ERROR) fail("ERROR response to the first transfer after hresetn");
-    if (!first_access_write) begin
-      if (kind == RESULT_OKAY) first_reads_served++; else first_reads_ignored++;
+    if (kind != RESULT_OKAY) fail($sformatf("first transfer after hresetn (%s of %h): response %0d, OKAY expected",
+                                            first_access_write ? "write" : "read", first_access_address, kind));
+    if (first_access_write) begin
+      first_writes_served++;
+    end else begin
+      first_reads_served++;
+      check_register(first_access_address, data);
     end
-    if (!first_access_write && kind == RESULT_OKAY && data !== ID_VALUE) fail($sformatf("first read after hresetn returns ID %h", data));
-    if (scan_mode && !first_access_write && kind != RESULT_OKAY) fail("first read after hresetn in test mode not served");
 
     // Both sticky bits count from the first snapshot after hresetn, and two
     // snapshots take longer than this read.
@@ -1395,18 +1417,11 @@ module mce_tb;
       fail($sformatf("STATUS reads %h right after hresetn", value));
     end
 
+    // A write that was answered OKAY must have taken effect.
     if (first_access_write) begin
       ahb_read(first_access_address, value);
-      if (scan_mode && value !== {30'd0, first_access_value[1:0]}) begin
-        fail($sformatf("register %h reads %h after the first write after hresetn in test mode", first_access_address, value));
-      end
-      if (first_access_address == REG_CTRL) begin
-        if (value !== 32'h3 && value !== {30'd0, first_access_value[1:0]}) fail($sformatf("CTRL reads %h after the first write after hresetn", value));
-        shadow_ctrl = value[1:0];
-      end else begin
-        if (value !== 32'h0 && value !== {30'd0, first_access_value[1:0]}) fail($sformatf("IRQ_ENABLE reads %h after the first write after hresetn", value));
-        irq_enable = value[1:0];
-        irq_settle = 3;
+      if (value !== (first_access_address == REG_GAIN ? {16'd0, first_access_value[15:0]} : {30'd0, first_access_value[1:0]})) begin
+        fail($sformatf("register %h reads %h after the first write after hresetn wrote %h", first_access_address, value, first_access_value));
       end
     end
     read_and_check(REG_ID);
@@ -1510,6 +1525,7 @@ module mce_tb;
             0: begin
               core_reset_assert(length, 1'b0);
               wait_core_release();
+              read_and_check(REG_TILES);
             end
             1: begin
               fabric_reset_assert(length);
@@ -1538,17 +1554,20 @@ module mce_tb;
   endtask
 
   // A reset in every cycle of a configuration transfer: commit, then reset
-  // after the given number of hclk cycles. Afterwards a commit must complete
-  // and a two-angle tile with CTRL.correct = 0 must come out as the mean of
-  // its angles, which shows that the set reached the core.
-  task automatic handshake_sweep(input int offsets);
+  // after the given number of cycles. Afterwards a commit must complete and a
+  // two-angle tile with CTRL.correct = 0 must come out as the mean of its
+  // angles, which shows that the set reached the core. The variants with the
+  // core reset step in clk_core cycles, because that reset reaches the
+  // core's logic through its register stages, and hresetn alone steps in
+  // hclk cycles.
+  task automatic handshake_sweep(input int fabric_offsets, input int core_offsets);
     bit lost;
     int id;
     int kind;
     logic [31:0] data;
     model_mode = 1'b0;
-    for (int offset = 0; offset < offsets; offset++) begin
-      for (int variant = 0; variant < 3; variant++) begin
+    for (int variant = 0; variant < 3; variant++) begin
+      for (int offset = 0; offset < (variant == 2 ? fabric_offsets : core_offsets); offset++) begin
         drain();
 
         // Fabric alone starts from a set with CTRL.correct = 1, so a commit
@@ -1560,7 +1579,11 @@ module mce_tb;
         id = ahb_issue(REG_COMMIT, 1'b1, 32'h1, SIZE_WORD, TRANS_NONSEQ, 1'b1, 0);
         ahb_wait(id, kind, data);
         if (kind != RESULT_OKAY) fail("commit refused");
-        repeat (offset) @(posedge hclk);
+        if (variant == 2) begin
+          repeat (offset) @(posedge hclk);
+        end else begin
+          repeat (offset) @(posedge clk_core);
+        end
 
         case (variant)
           0: begin
@@ -1898,6 +1921,23 @@ module mce_tb;
     if (expected) open = 1'b0;
   endtask
 
+  // Every correlation reads all 64 words of its slice's 64x256, the decimated
+  // image and the reference, and a cycle with we_in high is no read. Every
+  // angle but the first of a tile that has left the output was correlated.
+  task automatic check_correlation_reads();
+    int memories;
+    memories = fakeram7_64x256_accesses::instances;
+    if (memories != 4) fail($sformatf("%0d instances of fakeram7_64x256, one a slice expected", memories));
+    for (int memory = 0; memory < memories; memory++) begin
+      for (int word = 0; word < 64; word++) begin
+        if (fakeram7_64x256_accesses::reads[memory][word] < correlations_done) begin
+          fail($sformatf("64x256 number %0d: word %0d read %0d times, but %0d correlations have run", memory, word,
+                         fakeram7_64x256_accesses::reads[memory][word], correlations_done));
+        end
+      end
+    end
+  endtask
+
   // test set-up
   task automatic choose_patterns();
     if (!(test_name inside {"workload", "stalls", "tiles", "scaling", "ahb", "still", "tags", "reset_core", "reset_fabric", "reset_both"})) begin
@@ -2013,7 +2053,11 @@ module mce_tb;
     stall_length = 0;
     longest_stall = 0;
     first_reads_served = 0;
-    first_reads_ignored = 0;
+    first_writes_served = 0;
+    correlations_done = 0;
+    first_access_delay = 0;
+    hclk_edges_released = 0;
+    data_held_waits = 0;
     on_core_reset();
     on_fabric_reset();
 
@@ -2070,7 +2114,7 @@ module mce_tb;
       end
       "reset_both": begin
         random_state_resets(5, 3'b111);
-        handshake_sweep(12);
+        handshake_sweep(12, 26);
         snapshot_sweep(12);
       end
       default: ;
@@ -2119,7 +2163,9 @@ module mce_tb;
     end
     $display("%0d beats in, %0d tiles out, %0d abandoned, %0d tiles checked at full rate, largest angle period %0d, longest output stall %0d",
              taken_count, tiles_out_total, abandoned_total, rate_tiles_checked, angle_figure_max, longest_stall);
-    $display("first reads after hresetn: %0d served, %0d ignored", first_reads_served, first_reads_ignored);
+    check_correlation_reads();
+    $display("%0d correlations read every word of each 64x256", correlations_done);
+    $display("first transfers after hresetn: %0d reads and %0d writes served", first_reads_served, first_writes_served);
     finishing = 1'b1;
     $display("BENCH PASS");
     $finish;

@@ -113,7 +113,8 @@ module xcheck_tb;
     end
   end
 
-  // AHB: one read of ID and one write, after the masters' release
+  // AHB: a read of ID in the first cycle after hresetn rises, which the
+  // slave holds until it leaves its reset, then one write
   logic [31:0] id_read;
   bit ahb_done = 1'b0;
 
@@ -142,7 +143,6 @@ module xcheck_tb;
   initial begin
     logic [31:0] ignored;
     #(fabric_release);
-    repeat (3) @(posedge hclk);
     ahb_transfer(1'b0, 12'h000, '0, id_read);
     ahb_transfer(1'b1, 12'h014, 32'h3, ignored);
     ahb_done = 1'b1;
