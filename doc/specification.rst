@@ -494,9 +494,9 @@ stage  top's own logic                             each slice
                                                    register of slice ``s``
 2      ``core_reset_2``                            ``reset_port_n``, the slice's port
                                                    register
-3      ``unit_reset_n[u]``, one for each unit      ``unit_reset_n[u]``, one for each unit
-       (``u_bf_input`` to ``u_core_regs``)         (``u_input``, ``u_ctrl``, ``u_corr``,
-                                                   ``u_apply``)
+3      ``unit_reset_n[u]``, one for each unit      one for each unit: ``input_reset_n``,
+       (``u_bf_input`` to ``u_out_buffer``)        ``ctrl_reset_n``, ``corr_reset_n``,
+                                                   ``apply_reset_n``
 =====  ==========================================  =========================================
 
 The stream handshakes are gated by the synchronizer's output and by the

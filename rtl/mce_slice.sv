@@ -46,24 +46,37 @@ module mce_slice
   assign scan_out = '0;
 
   // Core reset: the port register, then a register for each unit. The four
-  // are kept apart, since each is to be placed by the logic it resets.
-  localparam int INPUT = 0;
-  localparam int CTRL = 1;
-  localparam int CORR = 2;
-  localparam int APPLY = 3;
-
-  logic       reset_port_n;
-  logic [3:0] unit_reset_n;
+  // are kept apart, since each is to be placed by the logic it resets. There
+  // is no generate loop or parameter at this level, because the top reads
+  // the partition as a black box and its netlist would carry them.
+  logic reset_port_n;
+  logic input_reset_n;
+  logic ctrl_reset_n;
+  logic corr_reset_n;
+  logic apply_reset_n;
 
   always_ff @(posedge clk_core) begin
     reset_port_n <= rst_core_n;
   end
 
-  for (genvar unit = 0; unit < 4; unit++) begin : g_unit_reset
-    (* keep *)
-    always_ff @(posedge clk_core) begin
-      unit_reset_n[unit] <= reset_port_n;
-    end
+  (* keep *)
+  always_ff @(posedge clk_core) begin
+    input_reset_n <= reset_port_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk_core) begin
+    ctrl_reset_n <= reset_port_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk_core) begin
+    corr_reset_n <= reset_port_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk_core) begin
+    apply_reset_n <= reset_port_n;
   end
 
   // input unit
@@ -82,7 +95,7 @@ module mce_slice
 
   mce_slice_input u_input (
     .clk               (clk_core),
-    .rst_n             (unit_reset_n[INPUT]),
+    .rst_n             (input_reset_n),
     .scan_en           (scan_en),
     .dist_valid        (dist_valid),
     .dist_data         (dist_data),
@@ -129,7 +142,7 @@ module mce_slice
 
   mce_slice_ctrl u_ctrl (
     .clk               (clk_core),
-    .rst_n             (unit_reset_n[CTRL]),
+    .rst_n             (ctrl_reset_n),
     .scan_en           (scan_en),
     .seq_corr_start    (seq_corr_start),
     .seq_apply_start   (seq_apply_start),
@@ -176,7 +189,7 @@ module mce_slice
   // correlator
   mce_slice_corr u_corr (
     .clk          (clk_core),
-    .rst_n        (unit_reset_n[CORR]),
+    .rst_n        (corr_reset_n),
     .scan_en      (scan_en),
     .start        (corr_start),
     .read_request (corr_read_request),
@@ -201,7 +214,7 @@ module mce_slice
 
   mce_slice_apply u_apply (
     .clk                (clk_core),
-    .rst_n              (unit_reset_n[APPLY]),
+    .rst_n              (apply_reset_n),
     .scan_en            (scan_en),
     .start              (apply_start),
     .start_buffer       (apply_buffer),
