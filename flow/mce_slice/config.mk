@@ -57,33 +57,35 @@ export POST_RESIZE_TCL = $(SCRIPT_DIR)/place_repair.tcl
 export SCAN_CHAINS = clk_core:0 clk_core:1
 
 # Clock tree
+# The tree is built from the floorplan ahead of the tree builder
+# (cts_pockets.tcl), which then finds every clock net buffered and leaves it.
+# Each channel between the SRAMs is fed from its mouth, the clock gates stand
+# at the mouths or among their registers in the open area, and no clock net
+# reaches into two channels (run record slice_tree).
 export MCE_SCRIPT_DIR = $(SCRIPT_DIR)
 export MCE_SDC_FILE = $(SDC_FILE)
-export PRE_CTS_TCL = $(SCRIPT_DIR)/cts_detach_srams.tcl
+export PRE_CTS_TCL = $(SCRIPT_DIR)/cts_before_pockets.tcl
 export POST_CTS_TCL = $(SCRIPT_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
-# No clock wire spans more than 30 um from its driver (cts_long_wires.tcl):
-# the 169 um net at the clk_core tree's first level read 169.5 ps extracted
-# against 21.3 ps estimated, which undid every balance.
-export MCE_CLOCK_SPAN = 30
-export MCE_CLOCK_REPEATER = BUFx12_ASAP7_75t_L
-# Register clock pins further than this from their leaf driver get a local
-# buffer (cts_far_sinks.tcl). At 20 um two pins at the slow corner still saw
-# 69 ps of slew on global-route parasitics.
-export MCE_CLOCK_REACH = 16
-export MCE_CLOCK_CLUSTER = 12
-export MCE_CLOCK_FAR_BUFFER = BUFx4_ASAP7_75t_L
-# The gated u_apply groups came out 150 ps after the ungated registers on the
-# routed slice, which was its worst setup path, so the groups are balanced
-# after the tree (cts_balance.tcl).
+# BUFx12f in SLVT takes 19 to 23 ps at SS into 5 to 20 fF, where BUFx12 in
+# LVT takes 30 to 36. The tree's buffer is the tree builder's too, so that
+# the builder leaves the tree alone.
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL
+export MCE_TREE_BUFFER = $(CTS_BUF_LIST)
+# Every clock gate becomes ICGx8DC and drives its leaves itself. The RTL's
+# ICGx1 in RVT takes 35 ps into one buffer input and 84 ps into 10 fF.
+export MCE_TREE_GATE = ICGx8DC_ASAP7_75t_SL
+export MCE_TREE_GATE_LEAVES = 8
+export MCE_TREE_LEAF_SINKS = 20
+export MCE_TREE_LEAF_REACH = 12
+export MCE_TREE_MID_LEVELS = 1
+export MCE_TREE_FANOUT = 6
+export MCE_TREE_REGION_SINKS = 500
+export MCE_TREE_SPAN = 90
+# What the groups still differ by is padded after the tree (cts_balance.tcl).
+# On the placement estimate the groups came out within 4 ps (one standard
+# deviation) of the same offset from their global-route arrival.
 export MCE_CLOCK_BALANCE = 1
-# Clock nets between the channels of the SRAM row detour round the memories,
-# which the placement estimate does not see. Balancing and repairing on
-# global-route parasitics instead (MCE_BALANCE_GLOBAL_ROUTE = 1 with
-# MCE_ROUTING_LAYERS = M2-M5) left 4,245 hold endpoints that repair had
-# brought only from -53.8 to -20.4 ns TNS after 2,460 iterations, so it is
-# not used (run record slice_route_3).
 # The fakeram inputs want about 50 ps of hold, and flat timing reads a few ps
 # less than the block alone.
 export HOLD_SLACK_MARGIN = 10
