@@ -91,7 +91,7 @@ def read_session(out_file):
     for line in out_file.read_text().splitlines():
         fields = line.split("\t")
         if line.startswith("# "):
-            header[fields[0][2:]] = fields[1] if len(fields) > 1 else ""
+            header[fields[0][2:]] = fields[1:] if fields[0] == "# slack" else (fields[1] if len(fields) > 1 else "")
         elif fields[0] == "sink" and len(fields) == 8:
             _, clock, kind, group, pin, late, early, depth = fields
             late, early = float(late), float(early)
@@ -155,7 +155,8 @@ def main():
     parser.add_argument("--db", required=True, type=Path)
     source = parser.add_mutually_exclusive_group(required=True)
     source.add_argument("--spef", type=Path, help="extracted parasitics of the routed database")
-    source.add_argument("--estimate", choices=["placement", "global_route"])
+    source.add_argument("--estimate", choices=["placement", "guides", "global_route"],
+                        help="guides: the global routes stored with the database")
     parser.add_argument("--corners", default="slow,typical,fast")
     parser.add_argument("--modes", default="func,shift")
     parser.add_argument("--clocks", default="clk_core", type=lambda text: text.split(","))
@@ -195,6 +196,7 @@ def main():
         lines += [heading, "-" * len(heading)]
         misses = []
         notes = []
+        slack_lines = []
         for mode in modes:
             for corner in corners:
                 out_file = args.out / f"sinks_{mode}_{CORNER_NAMES[corner]}.tsv"
@@ -202,6 +204,11 @@ def main():
                     out_file.unlink()
                 session(args, variables, corner, mode, out_file)
                 header, clocks, sinks = read_session(out_file)
+                if "slack" not in header or len(header["slack"]) != 4:
+                    raise ReportError(f"{mode} {corner}: no slack line in {out_file}")
+                setup, hold, setup_tns, hold_tns = (float(value) for value in header["slack"])
+                slack_lines.append(f"{mode:6} {CORNER_NAMES[corner]:6} setup {setup:8.1f} ps, TNS {setup_tns / 1000:8.2f} ns"
+                                   f"   hold {hold:8.1f} ps, TNS {hold_tns / 1000:8.2f} ns")
                 if int(header.get("gates_held_open", "0")):
                     notes.append(f"{mode} {CORNER_NAMES[corner]}: {header['gates_held_open']} clock gates held open "
                                  "by case analysis had their test enable set to 0, so that the timer passes "
@@ -237,6 +244,8 @@ def main():
                             handle.write(f"{clock}\t{kind}\t{group}\t{len(members)}\t"
                                          f"{low:.1f}\t{mean:.1f}\t{high:.1f}\n")
                 lines.append("")
+        lines += ["worst slack in the same sessions (the mode's constraints, this corner's Liberty alone):"]
+        lines += slack_lines + [""]
         lines += misses if misses else ["port skew within 5% of the period at every corner and mode"]
         lines += [f"note: {note}" for note in notes]
         table = "\n".join(lines) + "\n"

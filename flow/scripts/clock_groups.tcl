@@ -70,6 +70,16 @@ switch -glob $source {
     source $::env(CLOCK_REPORT_RC)
     estimate_parasitics -placement
   }
+  guides {
+    # The routes that the global-route stage stored with the database
+    source $::env(CLOCK_REPORT_RC)
+    set bare 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] eq "CLOCK" && [llength [$net getITerms]] > 1 && ![llength [$net getGuides]]} { incr bare }
+    }
+    if {$bare} { fail "$bare clock nets have no global routes in the database" }
+    estimate_parasitics -global_routing
+  }
   global_route {
     source $::env(CLOCK_REPORT_RC)
     # The platform's layer adjustments, then the level's own layers
@@ -153,6 +163,7 @@ puts $out "# database\t$::env(CLOCK_REPORT_DB)"
 puts $out "# parasitics\t$source"
 if {[info exists unannotated]} { puts $out "# unannotated_clock_nets\t$unannotated" }
 puts $out "# gates_held_open\t$opened_gates"
+puts $out "# slack\t[format %.1f [sta::worst_slack -max]]\t[format %.1f [sta::worst_slack -min]]\t[format %.1f [sta::total_negative_slack -max]]\t[format %.1f [sta::total_negative_slack -min]]"
 foreach clock_name $::env(CLOCK_REPORT_CLOCKS) {
   set clock [get_clocks -quiet $clock_name]
   if {![llength $clock]} { fail "clock $clock_name is not defined by the constraints" }
