@@ -120,20 +120,46 @@ dict for {clock indices} $chains {
   foreach index $indices {
     set members [lrange $flops [expr {$band * $band_size}] [expr {($band + 1) * $band_size - 1}]]
 
-    # Row bands, alternating direction
-    set order {}
-    set rows {}
+    # Groups apart in x
+    # Flops more than two row bands apart in x (an edge strip of the top and
+    # the spine) are stitched group by group, so that the chain crosses from
+    # one clock group to the other once instead of on every row. A group
+    # narrower than a row band is stitched along its length, which keeps
+    # consecutive flops on the same clock leaf: on the eighth-pass top the
+    # east strip's rows ran across it, and its scan paths missed hold at FF.
+    set groups {}
+    set group {}
     foreach flop $members {
-      dict lappend rows [expr {[lindex $flop 1] / $band_height}] $flop
-    }
-    set turn 0
-    foreach row [lsort -integer [dict keys $rows]] {
-      set line [lsort -integer -index 0 [dict get $rows $row]]
-      if {$turn} {
-        set line [lreverse $line]
+      if {[llength $group] && [lindex $flop 0] - [lindex $group end 0] > 2 * $band_height} {
+        lappend groups $group
+        set group {}
       }
-      lappend order {*}$line
-      set turn [expr {!$turn}]
+      lappend group $flop
+    }
+    lappend groups $group
+
+    set order {}
+    foreach group $groups {
+      set width [expr {[lindex $group end 0] - [lindex $group 0 0]}]
+      if {[llength $groups] > 1 && $width < $band_height} {
+        lappend order {*}[lsort -integer -index 1 $group]
+        continue
+      }
+
+      # Row bands, alternating direction
+      set rows {}
+      foreach flop $group {
+        dict lappend rows [expr {[lindex $flop 1] / $band_height}] $flop
+      }
+      set turn 0
+      foreach row [lsort -integer [dict keys $rows]] {
+        set line [lsort -integer -index 0 [dict get $rows $row]]
+        if {$turn} {
+          set line [lreverse $line]
+        }
+        lappend order {*}$line
+        set turn [expr {!$turn}]
+      }
     }
 
     # Start at the end nearer to scan_in
