@@ -84,12 +84,19 @@ export POST_RESIZE_TCL = $(SCRIPT_DIR)/place_repair.tcl
 export SCAN_CHAINS = clk_core:8 clk_core:9 clk_core:10 hclk:11
 
 # Clock tree
-# The slices come in with their clock insertion delay in their Liberty, and
-# the tree balances their pins against the port registers in the strips.
+# A planned trunk runs from the clock port to the slices' clock pins at the
+# die's centre and, from a hub there, to one tree for each edge's port
+# registers, with as many buffers on every branch; the tree builder's tree
+# for the rest of the level hangs on the same hub (cts_trunk_detach.tcl,
+# cts_trunk.tcl, run record top_trunk).
 export MCE_SCRIPT_DIR = $(SCRIPT_DIR)
 export MCE_SDC_FILE = $(SDC_FILE)
-export PRE_CTS_TCL = $(SCRIPT_DIR)/cts_detach_srams.tcl
-export POST_CTS_TCL = $(SCRIPT_DIR)/cts_repair.tcl
+export PRE_CTS_TCL = $(SCRIPT_DIR)/cts_trunk_detach.tcl
+export POST_CTS_TCL = $(SCRIPT_DIR)/cts_trunk_after.tcl
+export MCE_TRUNK_CLOCK = clk_core
+# Resets and scan ports have no port registers of their own.
+export MCE_TRUNK_SKIP_PORTS = rst_core_n hresetn scan_*
+export MCE_TRUNK_LEAF = 24
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # Clock wires are cut into spans of at most 60 um (cts_long_wires.tcl). After
@@ -111,7 +118,7 @@ export MCE_MACRO_CLOCK_LATENCY = mce_slice 618
 # own from the clock root; the level's registers and clock gates sit behind
 # one trunk buffer, and nine tenths of the padding up to the slices' arrival
 # go ahead of it, shared by all of them (cts_detach_blocks.tcl,
-# cts_attach_blocks.tcl). On the fifth pass each group had its own 600 ps
+# cts_trunk.tcl). On the fifth pass each group had its own 600 ps
 # pad chain, and the derate on those unshared paths cost 81 ps of setup.
 export MCE_EARLY_BLOCKS = mce_slice
 export MCE_CLOCK_SHARE = 0.9
