@@ -757,6 +757,19 @@ top ``u_out_buffer.tile_sent`` to ``u_sequencer.tiles``      747     counted fro
 The counters ``TILES`` and ``ABANDONED`` then count one cycle later, which no
 AHB read can see, because it reads them through the snapshot.
 
+The slice of commit 466d0f2, placed with the committed flow settings outside
+the run records, holds the scan netlist, taps and macros at 50.79% at the
+floorplan (51.00% at RTL freeze) with 43,252 cells after synthesis (43,821).
+The input buffer's select is gone from the stage after the capture, whose
+worst path now runs from ``word_a`` through a subtract into ``step_word``
+(781 ps). The slice still has 623 endpoints over 700 ps, the worst 793 ps
+(``u_apply.g_pair[*].stored_zero`` to ``sum_q``), at a worst slack of -2.7 ps
+with ideal clocks. The flow maps and sizes every path to the full period, and
+its adders come out as ripple chains of majority cells (the top's 21-bit
+high-half add of the combine unit is 18 such cells in series), so the
+placed netlist does not keep the budget whatever the RTL's depth. These
+paths are open. The top has not been placed from this RTL.
+
 RTL freeze
 ~~~~~~~~~~
 
