@@ -197,7 +197,7 @@ twelve runs together: lines, and branches (both arms of every ``if`` and
 ``?:``, and every ``case`` item), with the four slices counted as one. Each
 level must reach 90% of both. Points in constant functions and in code that a
 parameter switches off are not counted (21 in the slice, 37 at the top). With
-``--only design,bench,coverage,mutants`` on the present RTL and runs, every
+``--only coverage`` on the RTL of commit bab940f and the bench of commit 5eaf5d4 (runs ``cov_top`` and ``cov_slice``), every
 counted line and branch is reached, and nothing is excluded. Three branches of
 the top are reached only by the last cases of the tags, reset_core and
 reset_fabric runs: the cancel of an angle whose correlation has started, the
@@ -207,8 +207,8 @@ mode. ``make ci-coverage`` repeats the check for both levels.
 =====  ===============  =============
 level  lines            branches
 =====  ===============  =============
-slice  453 of 453       119 of 119
-top    1,268 of 1,268   421 of 421
+slice  477 of 477       125 of 125
+top    1,317 of 1,317   421 of 421
 =====  ===============  =============
 
 Netlist checks of our own
