@@ -112,3 +112,8 @@ top_eco_9,mce_top,eco estimate,-13.0,-0.03,,,,,make top-eco-fix (variant eco_fix
 top_eco_9,mce_top,eco detailed route,,,,,1,,incremental: 2151 nets routed again (295 changed cells' nets and 1561 of the 1566 that flow/edge_pins.py lists); 58.0 min on 11 threads; 14538 to 1 violation (the M4 SRAM-edge marker); earlier tries stopped on DRT-1231
 top_eco_9,mce_top,sign-off timing,-187.3,-1.09,2,,1,,--only slack clocks electrical routing on eco_fix: hold FF -2.0 ps; slew 47 pins; port skew 152.9 ps; setup worse through BUFx2 slew buffers on hop nets (wire42355 50.1 fF); not a hand-off
 top_eco_9,mce_top,sign-off timing,-103.5,-1.39,1,,1,,--only slack electrical on eco_fix_b (make top-eco-fix without slew repair; setup repair without buffering and buffer removal): hold FF -1.2 ps; slew 119 pins; worst setup a pass-through input behind new delay cells; not a hand-off
+top_trunk,mce_top,clock tree,-69.0,,,,,,trunk4: planned trunk; port registers within 25.2/31.3/32.9 ps of mean at SS/TT/FF on the placement estimate (base 114.6/95.2); clock-pin slew TT 42.7 ps
+top_trunk,mce_top,global route,-458.8,-32.79,,0,,,trunk4 CTS database routed without repair; hold -245.9 ps (base the same way: -303.3 / -192.7 ps)
+rev2_place,mce_slice,placement,1.3,0,,,,,revision 2 slice 195.75 x 139.72 um from revision 1's netlist; start utilisation 52.82%; plain channel 51.27 um above u_buf_0 (miss); pins 421 unmoved
+rev2_place,mce_top,floorplan,,,,,,,revision 2 die 475.17 x 291.436 um; margins 2.96 and 3.01 um; row channel 6.02 um; 1431 pins unmoved
+rev2_place,mce_top,placement,-400.4,-165.2,,,,,density 0.72 and step 1.02; crossing nets not kept; not finished (detailed placement stopped at session end)

@@ -21,12 +21,30 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_VIEWS
 export DIE_AREA = 0 0 475.17 291.436
 export CORE_AREA = 2.16 2.16 473.01 289.276
 export MACRO_PLACEMENT_TCL = $(REVISION_DIR)/macros.tcl
+# The row channel keeps its rows, for the pass-through hop's repeaters that
+# placement puts there (see below).
+export MCE_PLAIN_ROW_CHANNEL = 0
 
 # Placement
 # Every pin takes revision 1's place (pins.tcl), fixed at the floorplan.
 export MCE_PIN_REFERENCE = $(REVISION_1)/3_place.odb
 export IO_CONSTRAINTS = $(REVISION_DIR)/pins.tcl
 export PRE_IO_PLACEMENT_TCL = $(REVISION_DIR)/pins.tcl
+# The hop's repeaters are left to placement: the script that places them on
+# each bit's line stopped at the lowest west pin, which lies level with the
+# row channel here (FLW-0764, no free site near 6.876, 141.036 um).
+export PRE_GLOBAL_PLACE_TCL =
+# The spine is 25 um shorter than in revision 1 and holds the same logic.
+# At revision 1's 0.60 global placement put a CORDIC lane's logic on both
+# sides of the south-east slice, in the spine and in the east strip, and
+# those nets were then kept from repair as crossing nets (-575 ps on the
+# placement estimate).
+export PLACE_DENSITY = 0.72
+# At revision 1's 1.03 global placement diverged at iteration 1,940
+# (GPL-0307, overflow 0.34 and the wire length rising).
+export MAX_PLACE_STEP_COEF = 1.02
+export PRE_RESIZE_TCL = $(REVISION_DIR)/place_crossing_nets.tcl
+export POST_RESIZE_TCL = $(REVISION_DIR)/place_repair.tcl
 
 # Clock tree
 # Revision 1's slice arrival until revision 2's routed slice is measured
