@@ -187,3 +187,91 @@ combine, CORDIC and correction units against the model (no mismatch).
        with the first six steps taken from a table of constants indexed by
        the directions (11 cycles, loop 35).
      - Placed timing of the top at SS.
+
+Review of the closure's RTL batch
+---------------------------------
+
+The changed sections of the specification and the interface description
+(input-buffer select, rotation CORDIC, core reset stages, minimum reset
+lengths, AHB-Lite after ``hresetn``) were read by a reviewer with no part
+in them, given only the requirements, the plan and those sections. The
+CORDIC identity was checked numerically (10^6 random 20-bit values for the
+floor split, 8 x 10^5 cases for the fused steps). Nine faults were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 17
+     - A 2-cycle ``rst_core_n`` whose fall just misses the first stage's
+       setup leaves the synchronizer output low at three edges only, so
+       ``bf_ready`` and ``out_valid`` reopen one cycle before the units
+       behind them are cleared, and a beat moves each way.
+     - serious
+     - ``bf_ready``, ``out_valid`` and ``out_last`` are gated by the
+       synchronizer output and the last reset stage of their own unit.
+     - ``test=reset_core`` holds both ports low through the five release
+       edges. The late-fall timing needs a timed gate-level run, which has
+       not been run.
+   * - 18
+     - The carry-save text gave the carry the wrong sign when the second
+       step subtracts (x = 1, y = 1, i = 0 gives 0 instead of -1).
+     - moderate
+     - The specification's table of constant ones and carry polarity. The
+       RTL was already bit-exact.
+     - CORDIC against the frozen RTL on 240,000 random results (the RTL
+       batch's own check); ``test=workload`` loop comparison.
+   * - 19
+     - A reset of one domain clears a handshake's data register while the
+       other domain copies it (snapshot under ``rst_core_n``, transfer
+       register under ``hresetn``), so a mixed word can be taken.
+     - moderate
+     - Open. Neither data register is to be reset, and the outcome is to be
+       stated as free (the old set or the whole committed set).
+     - Open. ``test=reset_both`` sweeps the configuration handshake in
+       every ``clk_core`` cycle but the snapshot in ``hclk`` cycles only.
+   * - 20
+     - With a transfer held, ``ahb_hreadyout`` stays low for up to one
+       ``hclk`` cycle after ``hresetn`` falls, and the hold samples the raw
+       ``hresetn``, which has no input delay in the constraints.
+     - minor
+     - Open. ``ahb_hreadyout`` is to be forced high by ``hresetn`` low, and
+       ``hresetn`` constrained as a synchronous release.
+     - Open. ``test=reset_fabric`` does not drop ``hresetn`` during a held
+       transfer.
+   * - 21
+     - A ``COMMIT`` held after both resets can reach the core before the
+       core's own request for a set is answered, so the first tile's set
+       depends on the order.
+     - minor
+     - Open. The order is to be stated as free.
+     - Open.
+   * - 22
+     - The 20-bit claim cited 159188 times the gain, below 2^18, which is
+       false (the steps reach 262,149).
+     - minor
+     - Corrected: at most 262,149, so 20 bits hold it.
+     - None needed.
+   * - 23
+     - The freeze section named no commit, and its figures were those of
+       6c5894c.
+     - minor
+     - The batch's last RTL commit is named (466d0f2). No new freeze is
+       declared while paths over the stage budget and faults 19 to 21 are
+       open.
+     - None needed.
+   * - 24
+     - The table of paths over 700 ps did not parse as one row a path.
+     - minor
+     - Open.
+     - Open.
+   * - 25
+     - The read values after both resets left out ``LANES`` and ``COMMIT``.
+     - minor
+     - Open.
+     - Open.

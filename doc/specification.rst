@@ -447,9 +447,24 @@ operand ``u = y``, ``v = +-(x >>> i)`` this gives the new ``x`` as the sum of
 ``x``, ``+-(y >>> i)``, ``+-(y >>> k)``, ``+-(x >>> 2i+1)``, the carry and up
 to two constant ones, and the new ``y`` likewise with ``x`` and ``y``
 exchanged. The carry is a ``k``-bit carry chain computed beside the
-carry-save adders and enters the final adder as its carry in. The result
-equals the two steps bit for bit, because ``x`` and ``y`` never leave 20
-bits (their largest magnitude is 159188 times the CORDIC gain, below 2^18).
+carry-save adders and enters the final adder as its carry in. When the second
+step subtracts, its term is minus the carry, which is the inverted carry less
+one, so the number of constant ones and the polarity of the carry depend on
+both directions:
+
+=======================  ======================  ==============  =========
+direction at step ``i``  direction at ``i+1``    constant ones   carry
+=======================  ======================  ==============  =========
+``z >= 0``               ``z >= 0``              2               inverted
+``z >= 0``               ``z < 0``               1               plain
+``z < 0``                ``z >= 0``              1               inverted
+``z < 0``                ``z < 0``               0               plain
+=======================  ======================  ==============  =========
+
+The table is for the new ``x``. For the new ``y`` the carry is inverted when
+``z < 0`` at step ``i+1``. The result equals the two steps bit for bit,
+because ``x`` and ``y`` never leave 20 bits (the steps reach a magnitude of
+at most 262,149).
 
 The vectoring ring needs the loops of two angles at least 16 cycles apart,
 which the schedule gives by a wide margin.
@@ -774,9 +789,12 @@ RTL freeze
 ~~~~~~~~~~
 
 The RTL was frozen at commit 6c5894c. The RTL batch of the closure changes
-the RTL after it, at commit FREEZE_COMMIT, for the stage budget (the input
+the RTL after it (last change at commit 466d0f2) for the stage budget (the input
 buffer select, the rotation and the paths below), the core reset stages and
-the AHB slave after ``hresetn``, and leaves the outline as it is. From the
+the AHB slave after ``hresetn``, and leaves the outline as it is. No new
+freeze is declared yet, because the placed slice still has paths over the
+stage budget (see above) and the review of the batch left faults open
+(design review, "Review of the closure's RTL batch"). From the
 first placed scan netlist of 6c5894c the slice core is 191.43 x 140.13 um (die 195.75 x
 144.45 um), where the scan netlist, taps and macros measure 51.00% at the
 floorplan (run ``slice_place_5``). Two slice rows, the 11.88 um row channel

@@ -117,3 +117,5 @@ top_trunk,mce_top,global route,-458.8,-32.79,,0,,,trunk4 CTS database routed wit
 rev2_place,mce_slice,placement,1.3,0,,,,,revision 2 slice 195.75 x 139.72 um from revision 1's netlist; start utilisation 52.82%; plain channel 51.27 um above u_buf_0 (miss); pins 421 unmoved
 rev2_place,mce_top,floorplan,,,,,,,revision 2 die 475.17 x 291.436 um; margins 2.96 and 3.01 um; row channel 6.02 um; 1431 pins unmoved
 rev2_place,mce_top,placement,-400.4,-165.2,,,,,density 0.72 and step 1.02; crossing nets not kept; not finished (detailed placement stopped at session end)
+slice_tree,mce_slice,global route,-90.1,,,0,,,new tree on the third pass's placement (frozen RTL): port registers 281.6 ps after the pin at SS (556.2); port skew 15.0 ps (57.1); hold FF -0.3 ps (-87.7)
+slice_tree,mce_slice,global route,-152.7,-3.53,,0,,,RTL batch (466d0f2) with the new tree: start utilisation 50.79%; port registers 298.6 ps at SS; port skew 13.0 ps; hold FF -15.5 ps; worst setup u_apply.partial_i

@@ -23,10 +23,38 @@ collisions), the verification plan and the design review.
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit 6c5894c, and the
+The design is not signed off. The RTL was frozen at commit 6c5894c, and the
 die outline that it gives is 475.17 x 316.78 um (3:2). Both levels have been
 through the clock tree and routing at 1.1 GHz at the SS corner, with scan
 flops, clock gates, 5% OCV and the specified uncertainty.
+
+The RTL batch of the closure has since changed the RTL (last change at
+commit 466d0f2): the slice's input buffer is selected ahead of one capture
+register, the rotation CORDIC forms its two steps as one carry-save sum, the
+combine unit and other paths over the 700 ps stage budget were cut, the core
+reset reaches every unit through three register stages at both levels, and
+the AHB slave holds a transfer in the two `hclk` cycles after `hresetn`
+with wait states and then serves it. The bench passes on it (loop 33
+cycles, angle period 1,294), coverage is 100% of lines and branches at both
+levels, and the still case now measures the phase of faint still regions
+(verification plan, "Faint still regions"). No new freeze is declared: the
+slice placed from it still has paths over the stage budget, and four faults
+of its review are open (design review, "Review of the closure's RTL
+batch"). The hand-offs described below were built from 6c5894c, so they no
+longer match the RTL in `rtl/`, and both levels must be built again.
+
+The slice has a new clock tree built from the floorplan
+(`flow/scripts/cts_pockets.tcl`, run record `slice_tree`): each channel of
+the SRAM row fed from its own mouth. From the RTL batch at global route its
+port registers are clocked 298.6 ps after the pin at SS (618 ps on the
+hand-off) with 13.0 ps of port skew, but setup reads -152.7 ps (the apply's
+multiply, not yet read). The top's flow now builds a planned clock trunk to
+its four edge groups and the slice pins (run record `top_trunk`): port
+registers within 25.2, 31.3 and 32.9 ps of their mean at SS, TT and FF on
+the placement estimate, but on global routes without repair setup and hold
+read worse than with the old tree (-458.8 and -245.9 ps against -303.3 and
+-192.7 ps), which is not understood yet. Revision 2's flow places its slice
+in the reduced outline (run record `rev2_place`); its top is not placed.
 
 The slice's hand-off is the threshold-swapped ECO database (flow variant
 `eco_vt`, `make slice-eco-vt`, run record `slice_eco_vt`) of the third pass
@@ -136,15 +164,14 @@ misses and why:
   (`top_eco_8`, `slice_eco_vt`): repair buffers, hold cells and the clock
   trees come on top of the synthesized counts. Nothing is padded or cut for
   a count. The top's cell limit is 142,000, twice its planned size.
-- The rotation CORDIC keeps two add and subtract steps in series, 742 ps of
-  logic unplaced at SS (review case 16).
-- The reference update shifts with a floor, which gives faint still regions a
-  small phase bias in the model; bright data is unaffected. No committed case
-  measures it.
-- The AHB slave ignores a transfer in the two `hclk` cycles after `hresetn`
-  rises (the reset synchronizer), as the interface states.
-- Seven mutants survive that no port can show; the verification plan gives
-  the reason for each.
+- The stage budget. Placed from the RTL batch, the slice has 623 endpoints
+  over 700 ps of logic at SS (worst 793 ps), because synthesis maps and
+  sizes every path to the full period and builds its adders as ripple
+  chains (specification, "RTL freeze" and the section before it).
+- Seven mutants survive (slice 26 and 18 of their bars, top 29 and 20); the
+  verification plan gives the reason for each. A read count in the 64x256
+  model now catches the `u_lowres` write-enable mutant; the RTL batch's new
+  input-unit reset register adds one survivor.
 
 ## Targets and results
 
