@@ -38,7 +38,7 @@ with wait states and then serves it. The bench passes on it (loop 33
 cycles, angle period 1,294), coverage is 100% of lines and branches at both
 levels, and the still case now measures the phase of faint still regions
 (verification plan, "Faint still regions"). No new freeze is declared: the
-slice placed from it still has paths over the stage budget, and four faults
+slice placed from it still has paths over the stage budget, and five faults
 of its review are open (design review, "Review of the closure's RTL
 batch"). The hand-offs described below were built from 6c5894c, so they no
 longer match the RTL in `rtl/`, and both levels must be built again.
