@@ -651,6 +651,14 @@ about 20,300 um2, for example 172 x 118 um. With an 8 um strip each side, a
 south, the die is about 396 x 264 um, which is 3:2. These figures are
 replaced by the first placed scan netlist's (see the run records).
 
+The planned sizes are those of the first syntheses at one correlator lane,
+43,816 cells a slice and 70,929 for the top itself, rounded to 44,000 and
+71,000. The statement of work's estimates of 26,000 and 16,000 left out the
+four CORDIC lanes, the 42-bit smoothing, the 512-bit pass-through and the
+eight-beat output FIFO, and nothing is padded or cut to meet them. The
+targets script holds the scan netlist's count at the floorplan to within 20%
+of the planned size.
+
 Inside a slice the macro pins face the logic that uses them: the two input
 buffers face each other across the write and interpolation logic, the two
 accumulator macros face each other across the accumulate logic, and the 64x256
