@@ -20,7 +20,10 @@ name = "shift"
 sdc = ["flow/mce_slice/constraints/shift.sdc"]
 
 # Partition boundary: every port is registered, and the top takes 60% of the
-# cycle. The test controls come straight from the top's pins and leave it 40%.
+# cycle. The test controls come straight from the top's pins and leave it 40%
+# in the functional SDC, where the flow's hold repair uses that budget;
+# sign-off holds scan_en at 0 in function and times it in the shift mode,
+# where the general entry gives it 60% of the shift cycle like every input.
 [[timing.port]]
 name = "scan_en"
 modes = ["func"]

@@ -7,15 +7,16 @@ set_clock_uncertainty -setup 27 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
 # Test inputs
+# scan_en is 0 in function, as the SoC's test controller holds it. Sign-off
+# holds it there in this mode and times its setup and hold at every SE pin of
+# the scan flops and clock gates in the shift mode, where it switches against
+# the 10 ns shift clock.
 if {[info exists ::env(SIGNOFF_MODE)]} {
-  # Sign-off times the functional mode with shift off. The flow leaves scan_en
-  # free, so the shift paths get hold repair along with the functional ones.
   set_case_analysis 0 [get_ports scan_en]
 } elseif {![info exists ::env(ABSTRACT_VIEW)]} {
-  # In the flow scan_en stays free, for the hold repair of the shift paths.
-  # Its setup belongs to the 10 ns shift mode, and against this mode's clock
-  # tree latency it only sent the repair after paths that sign-off never
-  # times in this mode.
+  # The flow leaves scan_en free, so that its hold repair also sees the shift
+  # paths at the SI pins. Its setup against this mode's 909 ps is no
+  # requirement, since it switches only at the shift clock.
   set_false_path -setup -from [get_ports scan_en]
 }
 
@@ -50,8 +51,10 @@ set_output_delay {*}$outside -max $boundary [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
 # Test controls
-# They come straight from the top's pins, which keep the shift budget's share
-# of the cycle (20%), so the top's side takes 40% here.
+# In the flow the hold repair takes scan_en's arrival from this budget: the
+# top's pins keep 20% of the cycle, and the top's side takes 40% here.
+# Sign-off holds scan_en at 0 in this mode; its budget there is the shift
+# mode's.
 set controls [get_ports {scan_en scan_mode}]
 set_input_delay {*}$outside -max [expr {0.4 * $period}] $controls
 set_input_delay {*}$outside -min 0 $controls

@@ -7,8 +7,9 @@ set_clock_uncertainty -setup 75 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
 # Test inputs
-# Shift mode: every scan flop takes SI and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# Shift and capture at the shift clock: scan_en switches between them, so it
+# is a timed input like the others below, and every SE pin of the scan flops
+# and clock gates has its setup and hold checked against it.
 
 # Boundary drive and load
 if {![info exists ::env(ABSTRACT_VIEW)]} {
@@ -30,7 +31,8 @@ set_timing_derate -early -cell_delay 0.90 $srams
 set_timing_derate -late -cell_delay 1.10 $srams
 
 # Partition boundary
-# The same share as in functional mode: the top gets 60% of the cycle.
+# The same share as in functional mode: the top gets 60% of the cycle, for
+# scan_en as for the other inputs.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 set boundary [expr {0.6 * $period}]
