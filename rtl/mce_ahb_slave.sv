@@ -45,16 +45,19 @@ module mce_ahb_slave (
   assign misaligned = (ahb_hsize != 3'b010) || (ahb_haddr[1:0] != 2'b00);
   assign commit_error = commit_phase && ahb_hwdata[0] && commit_pending;
 
-  // Transfer held through the reset release. Only hresetn itself tells the
-  // first cycle after its rise from reset, so it is sampled here; it clears
-  // the flag at every edge while low, and the register file's logic never
-  // sees it.
+  // Transfer held through the reset release. hresetn clears the flag at
+  // once, so the slave is ready from the moment it falls. Its release is
+  // synchronous to hclk, as AHB-Lite has it, and timed as an hclk input.
   logic held;
   logic held_write;
   logic held_misaligned;
 
-  always_ff @(posedge clk) begin
-    held <= hresetn && !rst_n && (select || held);
+  always_ff @(posedge clk or negedge hresetn) begin
+    if (!hresetn) begin
+      held <= 1'b0;
+    end else begin
+      held <= !rst_n && (select || held);
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -5,11 +5,7 @@ module mce_top
   input  logic         clk_core,
   input  logic         rst_core_n,
   input  logic         hclk,
-  // Besides the synchronizer, the AHB slave samples hresetn to hold a
-  // transfer that arrives during the reset release.
-  /* verilator lint_off SYNCASYNCNET */
   input  logic         hresetn,
-  /* verilator lint_on SYNCASYNCNET */
   input  logic         scan_en,
   input  logic         scan_mode,
   /* verilator lint_off UNUSEDSIGNAL */
