@@ -18,7 +18,8 @@ name = "shift"
 sdc = ["flow/mce_top/constraints/shift.sdc"]
 
 # Functional mode: the scan ports keep the shift budget's share of the cycle
-# (20%). Clocks and resets have drivers only, the resets a bound in the SDC.
+# (20%). Clocks and rst_core_n have drivers only, rst_core_n a bound in the
+# SDC; hresetn's release is an hclk input like the bus's.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
@@ -30,6 +31,15 @@ load_ff = 5
 [[timing.port]]
 name = "*"
 modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Shift mode: scan_en switches between shift and capture, launched by the
+# tester on each domain's shift edge with 20% of the 10 ns cycle.
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_pct = [0, 20]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
@@ -67,9 +77,9 @@ reason = "the handshake holds them still, and the other side takes them on its s
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_core_n", "hresetn"]
+from = ["rst_core_n"]
 modes = ["func"]
-reason = "asynchronous assertion, released through the reset synchronizers"
+reason = "asynchronous assertion, released through the reset synchronizer"
 
 [[allow]]
 what = "unread_input"

@@ -16,15 +16,16 @@ set_clock_uncertainty -hold 8 [get_clocks hclk]
 # scan_mode is a static test-mode select that never toggles within a pattern,
 # so functional timing holds it at 0 in the flow as well.
 set_case_analysis 0 [get_ports scan_mode]
+# scan_en is 0 in function, as the SoC's test controller holds it. Sign-off
+# holds it there in this mode and times its setup and hold at every SE pin of
+# the scan flops and clock gates in the shift mode, where it switches against
+# the 10 ns shift clocks.
 if {[info exists ::env(SIGNOFF_MODE)]} {
-  # Sign-off times the functional mode with shift off. The flow leaves scan_en
-  # free, so the shift paths get hold repair along with the functional ones.
   set_case_analysis 0 [get_ports scan_en]
 } elseif {![info exists ::env(ABSTRACT_VIEW)]} {
-  # In the flow scan_en stays free, for the hold repair of the shift paths.
-  # Its setup belongs to the 10 ns shift mode, and against this mode's clock
-  # tree latency it only sent the repair after paths that sign-off never
-  # times in this mode.
+  # The flow leaves scan_en free, so that its hold repair also sees the shift
+  # paths at the SI pins. Its setup against this mode's clocks is no
+  # requirement, since it switches only at the shift clock.
   set_false_path -setup -from [get_ports scan_en]
 }
 
@@ -96,19 +97,23 @@ set_output_delay {*}$fabric -max $fabric_test [get_ports scan_out[11]]
 set_output_delay {*}$fabric -min 0 [get_ports scan_out[11]]
 
 # Test controls
-# They are timed against clk_core only. Their few hclk loads then form a crossing
-# that the bound below covers, and an hclk input delay would count against
-# that bound as well.
+# In the flow the hold repair takes scan_en's arrival from this budget. They
+# are timed against clk_core only, since their few hclk loads would otherwise
+# count an hclk input delay against the crossing bound below.
 set controls [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core -max $core_test $controls
 set_input_delay {*}$core -min 0 $controls
 
 # Resets
-# rst_core_n and hresetn assert asynchronously and are released through the
-# reset synchronizers, so they get a bound instead of an input delay.
-set_max_delay 900 -ignore_clock_latency -from [get_ports {rst_core_n hresetn}]
+# rst_core_n asserts asynchronously and is released through its reset
+# synchronizer at any time, so it gets a bound instead of an input delay.
+set_max_delay 900 -ignore_clock_latency -from [get_ports rst_core_n]
 # The synchronizer's asynchronous clear has no hold relation to the pin.
-set_false_path -hold -from [get_ports {rst_core_n hresetn}]
+set_false_path -hold -from [get_ports rst_core_n]
+# hresetn asserts asynchronously and is released synchronously to hclk, as
+# AHB-Lite has it, so its release is an hclk input with the bus's budget.
+set_input_delay {*}$fabric -max 1100 [get_ports hresetn]
+set_input_delay {*}$fabric -min 0 [get_ports hresetn]
 
 # Clock domain crossings
 # clk_core and hclk are asynchronous. Every crossing goes through a two-flop

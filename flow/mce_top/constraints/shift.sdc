@@ -10,8 +10,9 @@ set_clock_uncertainty -setup 75 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [get_clocks hclk]
 
 # Test inputs
-# Shift mode: every scan flop takes SI and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# Shift and capture at the shift clocks: scan_en switches between them, so it
+# is a timed input below, and every SE pin of the scan flops and clock gates
+# has its setup and hold checked against it.
 # Test mode: the reset pins bypass the reset synchronizers.
 set_case_analysis 1 [get_ports scan_mode]
 # Both resets stay at their inactive level while the chains shift, as the
@@ -66,6 +67,11 @@ set_input_delay {*}$core -max $budget $controls
 set_input_delay {*}$core -min 0 $controls
 set_input_delay {*}$fabric -max $budget -add_delay $controls
 set_input_delay {*}$fabric -min 0 -add_delay $controls
+# The tester launches scan_en on each domain's own shift edge, so each SE pin
+# is timed against its own clock's input delay. The other clock's arrival
+# would fall under the crossing bound below and is cut.
+set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks hclk]
+set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk_core]
 
 # Clock domain crossings
 # Chains never cross between the clocks, and the functional crossings keep the
