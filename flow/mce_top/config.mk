@@ -110,10 +110,9 @@ export MCE_CLOCK_CLUSTER = 12
 export MCE_CLOCK_FAR_BUFFER = BUFx4_ASAP7_75t_L
 # Clock groups are balanced after the tree (cts_balance.tcl). A slice's
 # registers sit behind its clock pin by the mean late arrival at SS over its
-# port registers (sign-off's clock arrival figure for clk_core at SS):
-# 618 ps on the slice's present ECO database. The third-pass top was built
-# with 574 ps, the figure of an earlier one.
-export MCE_MACRO_CLOCK_LATENCY = mce_slice 618
+# port registers: 298.6 ps with the slice's channel tree at global routing
+# (run record slice_tree).
+export MCE_MACRO_CLOCK_LATENCY = mce_slice 300
 # The slices stay off the tree builder's trees and hang on a branch of their
 # own from the clock root; the level's registers and clock gates sit behind
 # one trunk buffer, and nine tenths of the padding up to the slices' arrival

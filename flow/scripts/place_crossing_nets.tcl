@@ -15,10 +15,12 @@
 # or up to 15 um beyond it (the margin and the row channel beside it), and
 # whose driver is a buffer or an inverter, gets a strong driver
 # (MCE_CROSSING_BUFFER, MCE_CROSSING_INVERTER, in the driver's threshold
-# flavour). The net and its driver are marked dont_touch, so that the
-# repairs on the placement estimate do not split it; route_repair.tcl takes
-# the marks off at global routing, where repair sees the routes' layers. Nets with other drivers are counted and left to
-# the repair. Buffers that the timing-driven global placement has already
+# flavour). The net is marked dont_touch, so that the repairs on the
+# placement estimate do not split it; route_repair.tcl takes the mark off at
+# global routing, where repair sees the routes' layers. The driver stays
+# free: design repair stopped on a dont_touch driver (RSZ-3006) when it
+# buffered the net ahead of it. Nets with other drivers are counted and left
+# to the repair. Buffers that the timing-driven global placement has already
 # put on such a path stay, so the path's first and last nets may still be
 # repaired.
 #
@@ -106,7 +108,6 @@ foreach net [$block getNets] {
     $driver swapMaster $new_master
     incr sized
   }
-  $driver setDoNotTouch 1
   $net setDoNotTouch 1
   incr kept
 }
