@@ -61,23 +61,26 @@ $(SLICE_ECO)/6_final.odb: $(SLICE_FINAL) flow/scripts/eco.tcl
 	  RUN_SCRIPT=$(ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=4_9_eco run
 	$(call orfs,mce_slice) FLOW_VARIANT=eco POST_GLOBAL_ROUTE_TCL= do-route do-finish do-gds
 
-# Threshold swaps on the slice's routed ECO database (eco_vt.tcl, variant
+# Threshold swaps on the slice's routed database (eco_vt.tcl, variant
 # eco_vt), as on the top: no wire changes, the flow's finishing steps write
-# the database and GDS again.
+# the database and GDS again. They start from the routed base; with
+# SLICE_ECO_VT_FROM=eco they start from the timing ECO's database.
 SLICE_ECO_VT := $(FLOW_BUILD)/mce_slice/results/asap7/mce_slice/eco_vt
+SLICE_ECO_VT_FROM ?= base
+SLICE_ECO_VT_START := $(FLOW_BUILD)/mce_slice/results/asap7/mce_slice/$(SLICE_ECO_VT_FROM)
 # The slice's hand-off: its views, sign-off, targets and scan simulation read it.
 SLICE_HANDOFF := $(SLICE_ECO_VT)
 SLICE_ECO_VT_ARGS = ECO_VT_ROUNDS=4 ECO_VT_HOLD_ROUNDS=4 ECO_VT_SLVT_CAP=30 ECO_VT_SETUP_MARGIN=5
 .PHONY: slice-eco-vt
 slice-eco-vt: $(SLICE_ECO_VT)/6_final.odb
-$(SLICE_ECO_VT)/6_final.odb: $(SLICE_ECO)/6_final.odb flow/scripts/eco_vt.tcl
+$(SLICE_ECO_VT)/6_final.odb: $(SLICE_ECO_VT_START)/6_final.odb flow/scripts/eco_vt.tcl
 	rm -rf $(SLICE_ECO_VT) $(FLOW_BUILD)/mce_slice/objects/asap7/mce_slice/eco_vt \
 	  $(FLOW_BUILD)/mce_slice/logs/asap7/mce_slice/eco_vt
 	mkdir -p $(SLICE_ECO_VT) $(FLOW_BUILD)/mce_slice/objects/asap7/mce_slice/eco_vt
-	cp -r $(FLOW_BUILD)/mce_slice/objects/asap7/mce_slice/eco/. $(FLOW_BUILD)/mce_slice/objects/asap7/mce_slice/eco_vt/
-	cp $(SLICE_ECO)/*.sdc $(SLICE_ECO_VT)/
-	$(call orfs,mce_slice) FLOW_VARIANT=eco_vt NUM_CORES=2 ECO_DB=$(SLICE_ECO)/6_final.odb \
-	  ECO_SPEF=$(SLICE_ECO)/6_final.spef $(SLICE_ECO_VT_ARGS) \
+	cp -r $(FLOW_BUILD)/mce_slice/objects/asap7/mce_slice/$(SLICE_ECO_VT_FROM)/. $(FLOW_BUILD)/mce_slice/objects/asap7/mce_slice/eco_vt/
+	cp $(SLICE_ECO_VT_START)/*.sdc $(SLICE_ECO_VT)/
+	$(call orfs,mce_slice) FLOW_VARIANT=eco_vt NUM_CORES=2 ECO_DB=$(SLICE_ECO_VT_START)/6_final.odb \
+	  ECO_SPEF=$(SLICE_ECO_VT_START)/6_final.spef $(SLICE_ECO_VT_ARGS) \
 	  RUN_SCRIPT=$(ROOT)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=5_9_eco_vt run
 	$(call orfs,mce_slice) FLOW_VARIANT=eco_vt NUM_CORES=2 do-finish do-gds
 
