@@ -44,9 +44,12 @@ Plan review
        while its single port must read.
      - moderate
      - Eight-beat register FIFO in front of ``out_data``, the 256x64 pair as
-       overflow only, prefetched into the FIFO.
+       overflow only, prefetched into the FIFO. No beat is lost. After a
+       stall, beats from the overflow can leave with pauses of up to 9
+       cycles.
      - ``test=stalls``: random ``out_ready``, single-cycle drops, stalls that
-       fill the overflow; full rate in ``test=workload``.
+       fill the overflow; full rate with ``out_ready`` always high in
+       ``test=workload``.
    * - 4
      - Multi-bit counters through plain synchronizers: a change from 1,162
        to 1,065 flips four bits, and a read can return 1,194.
@@ -240,10 +243,11 @@ floor split, 8 x 10^5 cases for the fused steps). Nine faults were shown.
        ``hclk`` cycle after ``hresetn`` falls, and the hold samples the raw
        ``hresetn``, which has no input delay in the constraints.
      - minor
-     - Open. ``ahb_hreadyout`` is to be forced high by ``hresetn`` low, and
-       ``hresetn`` constrained as a synchronous release.
-     - Open. ``test=reset_fabric`` does not drop ``hresetn`` during a held
-       transfer.
+     - ``hresetn`` clears the hold flag asynchronously, so ``ahb_hreadyout``
+       is high at every ``hclk`` edge with ``hresetn`` low. Its release is
+       specified and constrained as synchronous to ``hclk``.
+     - ``test=reset_fabric`` drops ``hresetn`` inside a held transfer and at
+       power-up from an unknown state.
    * - 21
      - A ``COMMIT`` held after both resets can reach the core before the
        core's own request for a set is answered, so the first tile's set
@@ -262,7 +266,7 @@ floor split, 8 x 10^5 cases for the fused steps). Nine faults were shown.
        6c5894c.
      - minor
      - The batch's last RTL commit is named (466d0f2). No new freeze is
-       declared while paths over the stage budget and faults 19 to 21 are
+       declared while paths over the stage budget and faults 19 and 21 are
        open.
      - None needed.
    * - 24

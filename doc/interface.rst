@@ -19,7 +19,8 @@ port                      dir    bits  edge       clock     function
 ``clk_core``              in     1     north                1.1 GHz engine clock
 ``rst_core_n``            in     1     north                core reset, asynchronous assertion
 ``hclk``                  in     1     north                400 MHz fabric clock
-``hresetn``               in     1     north                fabric reset, asynchronous assertion
+``hresetn``               in     1     north                fabric reset, asynchronous assertion,
+                                                            release synchronous to ``hclk``
 ``scan_en``               in     1     north                scan shift enable
 ``scan_mode``             in     1     north                test mode, bypasses the reset synchronizers
 ``scan_in``               in     12    north                scan chain inputs
@@ -63,13 +64,28 @@ A beat moves on a rising ``clk_core`` edge with ``bf_valid`` and ``bf_ready``
 both high. ``bf_ready`` may fall at any time and does not wait for
 ``bf_valid``. A sender may drop ``bf_valid`` between any two beats, for a
 single cycle or for long. The engine takes every beat it accepts. It holds
-``bf_ready`` low while ``rst_core_n`` is low, for the five ``clk_core`` edges
-of its release (two in the synchronizer, three in the reset stages), until the
-configuration has arrived after a core reset, and while the schedule cannot
-take the next angle and the skid buffer is full.
+``bf_ready`` low
+
+* while ``rst_core_n`` is low, and for the five ``clk_core`` edges of its
+  release (two in the synchronizer, three in the reset stages),
+* after a core reset until the configuration has arrived,
+* while the schedule cannot take the next angle and the skid buffer is full,
+* for one cycle at each abandonment of a tile.
+
+``bf_ready`` is computed a cycle ahead on the assumption of a beat in every
+cycle, so it can also fall for a cycle while one beat waits in the skid
+buffer.
+
+The sender must keep the stream format of the specification. Note that a
+tile's first beat must differ in its tags from the beat before it, because no
+port marks the start of a tile.
 
 Beats whose tags break the tile rules are accepted and discarded, as the
-specification's tag check describes. They never stall the port.
+specification's tag check describes. They stall the port for one cycle at
+each abandonment, because the offending beat is taken only in the cycle after
+the one in which the tile is abandoned. For example, when angle 0 of tile 5
+is followed by beats of tile 6 angle 1 with ``bf_valid`` always high,
+``bf_ready`` is low for one cycle right after the first of them.
 
 Output
 ~~~~~~
@@ -79,11 +95,26 @@ A beat moves on a rising ``clk_core`` edge with ``out_valid`` and
 ``out_tile`` and ``out_last`` hold until the beat moves, except that a core
 reset drops ``out_valid`` at once. A beat shown before the reset does not
 move, whatever ``out_ready`` does, and ``out_valid`` stays low through the
-release. With ``out_ready`` held high the engine
-sends a tile's 1,024 beats on consecutive cycles. ``out_ready`` may fall for
-any time. The engine never drops a beat for lack of room: while ``out_ready``
-is low the output buffer fills (eight beats of registers and 256 of overflow
-memory), and then the slices hold their results.
+release. ``out_ready`` may fall for any time. The engine never drops a beat
+for lack of room: while ``out_ready`` is low the output buffer fills (eight
+beats of registers and 256 of overflow memory), and then the slices hold
+their results.
+
+With ``out_ready`` held high since the first beat of the tile before, the
+engine sends a tile's 1,024 beats on consecutive cycles. After ``out_ready``
+has been low, beats held in the overflow memory can leave with pauses of up
+to 9 cycles. Groups claimed while the register FIFO was full arrive after
+``out_ready`` rises, and their writes take the memory's single port ahead of
+the reads. Counting the first cycle with ``out_ready`` high as cycle 0, the
+last such group can be claimed in cycle 1, and its beats arrive in cycles 5
+to 12, right behind those of the group claimed eight cycles before it. The
+first read issues in cycle 13 and its beat leaves in cycle 18, while the beat
+on the port and the FIFO's eight leave in cycles 0 to 8. No beat is lost or
+reordered by a pause. For example, with ``out_ready`` low for 64 cycles
+from the cycle in which the last input beat of a one-angle tile is taken and
+high from then on, the tile's 1,024 beats take 1,035 cycles: a 9-cycle pause
+follows beat 8 and a 2-cycle pause comes at beat 40, where the overflow
+memory has run empty and the next group goes straight to the FIFO.
 
 Pass-through
 ~~~~~~~~~~~~
@@ -111,26 +142,29 @@ write of 1 to ``COMMIT.commit`` while     ERROR (two cycles) after one wait stat
 ``COMMIT.pending`` is 1, also when the    pending set is kept
 commit before it is still in its data
 phase
-address with no register                  reads 0, writes ignored, OKAY
+address with no register                  reads 0 after the one wait state of a read,
+                                          writes ignored, OKAY
 write to a read-only register             ignored, OKAY
 IDLE or BUSY                              OKAY, no wait state, no effect
 ========================================  =================================================
 
 An ERROR response drives ``ahb_hresp`` high with ``ahb_hreadyout`` low for one
-cycle and with ``ahb_hreadyout`` high for the next. A write to ``COMMIT``
-always takes one wait state first, because whether it is refused depends on
-its write data and on a commit that the transfer just before it may have
-started.
+cycle and with ``ahb_hreadyout`` high for the next. A word-aligned word write
+to ``COMMIT`` takes one wait state first, because whether it is refused
+depends on its write data and on a commit that the transfer just before it
+may have started. A write to ``COMMIT`` with another size or an unaligned
+address gets the two-cycle ERROR without that wait state.
 
 While ``hresetn`` is low the slave drives ``ahb_hreadyout`` high and
-``ahb_hresp`` low and ignores every transfer, as AHB-Lite requires. The
-release goes through the ``hclk`` reset synchronizer, so the slave's logic
-leaves reset two ``hclk`` edges after ``hresetn`` rises. A transfer whose
-address phase ends at one of those two edges is held: the slave takes its
-address and control, drives ``ahb_hreadyout`` low in its data phase until its
-logic is out of reset, and then serves it as if its address phase had just
-ended. It answers the held transfer exactly as the table above gives, after
-the extra wait states.
+``ahb_hresp`` low at every ``hclk`` edge, the first edge with ``hresetn`` low
+and the power-up reset included, and ignores every transfer, as AHB-Lite
+requires. The release goes through the ``hclk`` reset synchronizer, so the
+slave's logic leaves reset two ``hclk`` edges after ``hresetn`` rises. A
+transfer whose address phase ends at one of those two edges is held: the slave
+takes its address and control, drives ``ahb_hreadyout`` low in its data phase
+until its logic is out of reset, and then serves it as if its address phase
+had just ended. It answers the held transfer exactly as the table above gives,
+after the extra wait states.
 
 In the cycles below, ``hresetn`` rises between edges 0 and 1, and the master
 puts a transfer on the bus in the first cycle after the rise, so its address
@@ -151,13 +185,13 @@ A write therefore completes after two wait states and a read after three. A
 transfer whose address phase ends at edge 2 gets one wait state more than it
 would outside reset. A transfer whose address phase ends at edge 0 or earlier
 lies in reset and is ignored. If ``hresetn`` falls again while a transfer is
-held, the transfer is dropped and ``ahb_hreadyout`` is high from the next
-``hclk`` edge on. ``rst_core_n`` plays no part: with the core still in reset
-or in its release the same cycles hold, and a read of a snapshot register
-returns its value after ``hresetn`` (0) until the first snapshot has ended,
-which needs the core out of reset. In test mode (``scan_mode`` = 1) the
-synchronizer is bypassed, no transfer is held, and the first transfer after
-``hresetn`` is served without extra wait states.
+held, the transfer is dropped and ``ahb_hreadyout`` is high from that moment,
+because ``hresetn`` clears the hold at once. ``rst_core_n`` plays no part:
+with the core still in reset or in its release the same cycles hold, and a
+read of a snapshot register returns its value after ``hresetn`` (0) until the
+first snapshot has ended, which needs the core out of reset. In test mode
+(``scan_mode`` = 1) the synchronizer is bypassed, no transfer is held, and the
+first transfer after ``hresetn`` is served without extra wait states.
 
 Registers
 ---------
@@ -183,15 +217,17 @@ offset   name              access  reset        fields
 0x030    ``LANES``         RO      LANES        bits 2:0 correlator lanes a slice
 =======  ================  ======  ===========  ===========================================================
 
-``ahb_irq`` is high while ``STATUS[1:0] & IRQ_ENABLE[1:0]`` is not zero.
+``ahb_irq`` is high while ``STATUS[1:0] & IRQ_ENABLE[1:0]`` is not zero, and
+it follows ``STATUS`` and ``IRQ_ENABLE`` one ``hclk`` cycle later.
 Reading ``COMMIT`` returns ``pending`` in bit 1 and 0 in bit 0.
 
 The angle period is the number of ``clk_core`` cycles between the first beats
 of two consecutive angles taken at the beamformer port, whichever tiles they
 belong to, saturating at 65535. Each beat carries the cycle in which the port
 took it through the skid buffer, so the period is measured at the port even
-when a first beat waits there for an interlock. The loop latency counts from the cycle in which the last
-correlation sum of an angle stands in the slices' output registers to the
+when a first beat waits there for an interlock. The first angle after a core
+reset gives no period. The loop latency counts from the cycle in which the
+last correlation sum of an angle stands in the slices' output registers to the
 cycle in which its last correction stands in the slices' correction registers.
 All four counters and ``TILES`` and ``ABANDONED`` return to 0 on a core reset.
 
@@ -210,8 +246,8 @@ the counters held at a single ``clk_core`` cycle. A snapshot is at most about
 30 ns old (three ``hclk`` and three ``clk_core`` cycles each way, twice).
 
 ``tag_error`` is set when a snapshot's ``ABANDONED`` differs from the one
-before it, and ``tile_done`` when its ``TILES`` does. Both bits count from
-the first snapshot after ``hresetn``.
+before it, and ``tile_done`` when its ``TILES`` does. The first snapshot
+after ``hresetn`` sets neither bit.
 
 Collisions and order
 --------------------
@@ -222,16 +258,21 @@ case                                                    outcome
 two AHB writes to a shadow register before a commit     the later wins, nothing reaches the core
 write to ``CTRL`` or ``GAIN`` while ``pending``         the shadow changes; the set in transfer does not
 commit while ``pending``                                ERROR response, the commit is dropped
-commit and first beat of a tile in the same cycles      the tile gets whichever set the core holds at the
-                                                        beat (the old one unless the handshake has ended)
+commit and first beat of a tile in the same cycles      the tile gets the set that the core held when the
+                                                        port took its first beat (the old one unless the
+                                                        handshake has ended), even if that beat then waits
+                                                        in the skid buffer
 commit during the last apply of a tile                  that tile keeps its own set to the end
-``hresetn`` during a transfer                           the transfer is dropped, the core keeps its set
+``hresetn`` during a transfer                           the transfer, held or not, is dropped at once, the
+                                                        core keeps its set
 transfer in the first two cycles after ``hresetn``      held with wait states until the slave is out of
                                                         reset, then served (see the AHB-Lite rules)
 ``rst_core_n`` during a transfer                        the core loses its set; it asks again after the
                                                         release and gets the last committed set
 core reset and ``COMMIT`` pending                       the pending transfer completes after the release
 AHB read of a counter while it changes                  the value of one ``clk_core`` cycle (snapshot)
+write of 1 to a ``STATUS`` bit in the cycle in which    the bit stays set
+a snapshot sets it
 two beats of the 64x256 port in one cycle (decimated    the arbiter serves the decimated write first; the
 write of stream k+1, reference write of apply k)        reference write waits one cycle in its register
 correlation reads of the 64x256                         only while no stream or apply runs in the slice

@@ -48,7 +48,9 @@ order and beat format, with ``out_tile`` and ``out_last`` on beat 1023.
 
 Angles of a tile are numbered 0, 1, 2 and so on, and the last one carries
 ``bf_last_angle``. A tile has one to eight angles, so angle 7 must be marked
-last.
+last. No port marks the start of a tile, and the engine finds it by a change
+of tags, so a tile's first beat must differ in its tags from the beat before
+it. Two one-angle tiles in a row therefore carry different tile tags.
 
 Per-angle schedule
 ------------------
@@ -88,7 +90,8 @@ workload run holds the design to that bound. The last angle of a tile streams
 so its period stays inside the bound as well.
 
 A beat that cannot be taken waits in the two-entry skid buffer of
-``mce_bf_input``, and ``bf_ready`` falls once that is full.
+``mce_bf_input``. ``bf_ready`` falls once that is full, and can fall for a
+cycle while one beat waits (see the interface description).
 
 Tag check and realignment
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -103,10 +106,13 @@ change, so a beamformer that starts a tile right after the reset loses nothing.
 Inside a tile the sequencer counts beats. The tile is abandoned, and the engine
 starts searching from the offending beat, when
 
-* the tags change before beat 1023 of an angle,
+* the tags of any later beat of the angle, beat 1023 included, differ from
+  those of its first beat,
 * the first beat of the next angle has a tile tag other than the tile's, an
   angle other than ``k+1``, or follows angle 7 without ``bf_last_angle``,
-* after the last angle, the next tile's first beat has an angle other than 0.
+* after the last angle, the next tile's first beat has an angle other than 0
+  (the complete tile is still sent, and the fault counts as one abandoned
+  tile).
 
 The offending beat itself can start the new tile (its angle is 0 and its tags
 changed). An abandoned tile is never applied again and sends nothing. Applies
@@ -129,12 +135,13 @@ request, which can only come after the register was frozen, so the set
 arrives whole. A falling request (for example from ``hresetn``) never loads
 anything.
 
-The core keeps the last set it received. At the first beat of a tile the
-sequencer binds that set to the tile, and the set travels with the tile
-through its last loop, so a tile never mixes two settings. Which set a tile
-gets is decided by the order of its first beat and the end of the handshake
-in ``clk_core``: the bench avoids the race by waiting for ``pending`` to clear
-before it offers the next tile, or by committing after the first beat.
+The core keeps the last set it received. A tile is bound to the set that the
+core held when the port took its first beat, even if that beat then waits in
+the skid buffer, and the set travels with the tile through its last loop, so
+a tile never mixes two settings. Which set a tile gets is decided by the
+order of its first beat and the end of the handshake in ``clk_core``: the
+bench avoids the race by waiting for ``pending`` to clear before it offers
+the next tile, or by committing after the first beat.
 
 Only the top's loop uses the set:
 
@@ -538,7 +545,13 @@ output stream stops at once (a tile's output can be cut short without
 configuration is lost too: after the release the core asks for the last
 committed set, the register file sends it again, and ``bf_ready`` stays low
 until it has arrived. The engine then searches for the start of a tile as
-described above, so it realigns at the next tile boundary.
+described above. Because the first beat after the release counts as a
+change of tags, a reset in the middle of angle 0 makes the rest of that
+angle a tile of its own. That tile is abandoned at the next change of tags, and with
+the stream format's change of tags at every tile's first beat the engine is
+aligned again from the next tile. Without it the engine stays misaligned:
+with one-angle tiles that all carry tile tag 7 and a reset at beat 400, every
+later output tile is the tail of one input tile and the head of the next.
 
 ``hresetn`` alone returns every register to its reset value and ends any
 handshake, but the core keeps its active set, which stays in force until
@@ -549,15 +562,17 @@ resets are asserted together, both sides lose the set, and the core receives
 the reset values.
 
 While ``hresetn`` is low the AHB slave answers OKAY with ``ahb_hreadyout``
-high and ignores transfers, as AHB-Lite requires. Its own logic leaves reset
-two ``hclk`` edges after ``hresetn`` rises. A transfer whose address phase
-ends at one of those two edges is held with wait states until the slave is out
-of reset and is then served like any other. Before the RTL batch of the
-closure such a transfer was answered OKAY without effect, so a write of
-``GAIN`` in the first cycle after ``hresetn`` was lost while its master saw
-OKAY. The interface description gives the cycles. The register file does not
-wait for the core, so the outcome is the same when ``rst_core_n`` is still in
-reset or in its release.
+high at every ``hclk`` edge, the first edge with ``hresetn`` low and the
+power-up reset included, and ignores transfers, as AHB-Lite requires.
+``hresetn`` clears the hold flag of a held transfer asynchronously, so a
+transfer held when it falls is dropped and the slave is ready from that
+moment. The release of ``hresetn`` is synchronous to ``hclk``, and the
+slave's own logic leaves reset two ``hclk`` edges after it, through the
+synchronizer. A transfer whose address phase ends at one of those two edges
+is held with wait states until the slave is out of reset and is then served
+like any other. The interface description gives the cycles. The register
+file does not wait for the core, so the outcome is the same when
+``rst_core_n`` is still in reset or in its release.
 
 With both resets released in the same ``hclk`` cycle, a write of ``GAIN`` in
 the first cycle after ``hresetn`` rises gets OKAY after two wait states, and
@@ -593,9 +608,9 @@ holds, three or more with a 2-cycle reset. That clears every pipeline and
 handshake of the domain, and the stream ports are gated from the assertion
 on, so a reset that is shorter than the stages are long still clears all
 logic before a port opens. On ``hclk`` the held transfer of the AHB slave is
-dropped at the first edge with ``hresetn`` low, and its other registers are
-cleared by the synchronizer's output like the rest of the register file. No
-cross-domain handshake needs the other clock to see the reset, because each
+dropped as ``hresetn`` falls, and its other registers are cleared by the
+synchronizer's output like the rest of the register file. No cross-domain
+handshake needs the other clock to see the reset, because each
 side restarts from a state that the four-phase protocol accepts (see the
 interface description). A reset of one domain while the other is in its
 release changes nothing in this, because the configuration request and the

@@ -312,8 +312,9 @@ module mce_out_buffer
   assign out_last = last_q && port_open;
 
   // Room for a group once every claimed beat is counted. While the memory holds
-  // beats and the FIFO is draining, claims wait, so that the single port serves
-  // the reads and the output keeps its rate.
+  // beats, claims wait unless the FIFO is full, so that the single port serves
+  // the reads. Groups claimed while the FIFO was full still take the port
+  // first after out_ready rises, which can pause the output for 9 cycles.
   logic [8:0] reserved;
 
   always_ff @(posedge clk) begin
