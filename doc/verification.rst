@@ -58,7 +58,8 @@ RTL of commit bab940f, run ``bench_2``), each with a watchdog. Every run checks 
 ``out_valid`` and its data held while ``out_ready`` is low, the pass-through
 with its two-cycle latency in every cycle, no transfer on either stream
 while the core reset is low or in the five edges of its release, the AHB
-responses with their exact wait states, and the reads of the 64x256 memories
+responses with their exact wait states, ``ahb_hreadyout`` high and
+``ahb_hresp`` low at every ``hclk`` edge with ``hresetn`` low, and the reads of the 64x256 memories
 (see the memory port rule below).
 
 ==========================  ================================================================
@@ -94,7 +95,9 @@ run                         what it covers
 ``test=reset_fabric``       ``hresetn`` alone in mid-traffic and at its minimum length, a
                             read or write in the first or second cycle after the release,
                             held for exactly its wait states and then served; ``hresetn``
-                            in test mode, where that transfer has no extra wait state
+                            in test mode, where that transfer has no extra wait state;
+                            ``hresetn`` falling again in the second or third cycle of a
+                            held write or read of ``GAIN``, which is dropped
 ``test=reset_both``         both resets at their minimum length, alone and together, from
                             a random state; in each ``clk_core`` cycle of a configuration
                             handshake for the core reset alone and with ``hresetn``, in
@@ -116,6 +119,34 @@ answered OKAY, a read must return the register's value, and a write must be
 read back afterwards. Before the RTL batch of the closure the slave answered
 such a write OKAY without effect, and all twelve runs then fail at the
 power-on transfer (``write to 014 took 0 wait states, 2 expected``).
+
+The slave's response is judged just before every ``hclk`` edge, and where
+``hresetn`` is low at that edge ``ahb_hreadyout`` must be 1 and ``ahb_hresp``
+0. This includes the first edge after an asynchronous fall and every edge of
+the power-on reset. The reset_fabric run also lets ``hresetn`` fall while a
+transfer is held. A write or a read of ``GAIN`` goes on the bus in the first
+cycle after the release, so its address phase ends at the first edge, and
+``hresetn`` falls again between that edge and the next one, or one cycle
+later. The slave must be ready and OKAY from the first edge with ``hresetn``
+low, the transfer is dropped, and after the next release a read of ``GAIN``
+in the first cycle is held and served and returns the reset value
+(0x00000400). All four combinations run at the minimum reset length. On the
+RTL of commit 3f2f9f6, where the hold flag was cleared only at an edge, the
+reset_fabric run fails with ``ahb_hreadyout 0 and ahb_hresp 0 at hclk edge 1
+with hresetn low, ready and OKAY expected`` in each of the four cases, and
+the other eleven runs pass.
+
+The RTL simulation starts every register at 0, so the power-on check sees the
+slave's hold flag clear. Sign-off's design check refuses a bench that sets a
+register inside the design, so the start from an unknown state is left to the
+gate-level runs, which start from all ones and from random values. Because
+a two-state start gives no falling edge to an assignment of 0, the bench
+drives ``hresetn`` high and lets it fall after a zero delay at time 0, which
+is what an asynchronous clear needs in those runs. A copy of the bench that
+set the hold flag, the response registers and the reset synchronizer to 1
+at time 0 failed at the first edge on commit 3f2f9f6 and passed on commit
+723b60b. That copy is not kept, and the gate-level runs have not been
+repeated with the new checks.
 
 After a core reset ``bf_ready`` and ``out_valid`` must stay low for the five
 ``clk_core`` edges of the release, two in the synchronizer and three in the
@@ -242,14 +273,14 @@ commit 6c5894c with the old bench, ``mut_top_after`` and ``mut_slice_after``
 on the RTL batch of the closure, commit bab940f, with the bench of commit
 5eaf5d4).
 
-=====  ======  ===================  ===================
-level  draw    before (of 30 / 20)  after (of 30 / 20)
-=====  ======  ===================  ===================
-slice  all     26                   26
-slice  control 18                   18
-top    all     29                   29
-top    control 20                   20
-=====  ======  ===================  ===================
+=====  =======  ===================  ===================
+level  draw     before (of 30 / 20)  after (of 30 / 20)
+=====  =======  ===================  ===================
+slice  all      26                   26
+slice  control  18                   18
+top    all      29                   29
+top    control  20                   20
+=====  =======  ===================  ===================
 
 The memory port rule now catches the ``u_lowres`` write enable stuck at 1,
 which survived before (slice mutant 6, failed in ``test=ahb,seed=2`` with

@@ -264,6 +264,7 @@ module mce_tb;
   bit hclk_in_reset;
   int fabric_threads;
   int late_commits;
+  int reset_edges_checked;
 
   // register model
   logic [1:0] shadow_ctrl;
@@ -338,6 +339,7 @@ module mce_tb;
     #(($urandom_range(999) / 1000.0) * hclk_period);
     forever begin
       #((hclk_ps - hclk_ps / 2) / 1000.0);
+      check_reset_response();
       hclk = 1'b1;
       #((hclk_ps / 2) / 1000.0);
       hclk = 1'b0;
@@ -757,9 +759,15 @@ module mce_tb;
   endtask
 
   task automatic fabric_reset_assert(input int cycles);
+    @(posedge hclk);
+    fabric_reset_fall(cycles);
+  endtask
+
+  // hresetn falls in the first half of the present hclk cycle, clear of both
+  // edges, and rises at the same point of a later cycle.
+  task automatic fabric_reset_fall(input int cycles);
     real phase;
     phase = ($urandom_range(900, 1) / 1000.0) * hclk_quarter;
-    @(posedge hclk);
     #(hclk_quarter + phase);
     hresetn = 1'b0;
     on_fabric_reset();
@@ -860,10 +868,7 @@ module mce_tb;
     if (irq_settle > 0) irq_settle--;
 
     if (!hresetn) begin
-      if (hclk_edges_in_reset >= 1) begin
-        if (!ahb_hreadyout || ahb_hresp) fail("AHB slave not ready and OKAY while hresetn is low");
-        if (ahb_irq) fail("ahb_irq high while hresetn is low");
-      end
+      if (hclk_edges_in_reset >= 1 && ahb_irq) fail("ahb_irq high while hresetn is low");
       if (address_valid) finish_request(address_request, RESULT_DROPPED, 32'h0);
       if (data_valid) finish_request(data_request, RESULT_DROPPED, 32'h0);
       address_valid = 1'b0;
@@ -934,6 +939,17 @@ module mce_tb;
         finish_request(address_request, RESULT_IGNORED, 32'h0);
       end
       address_valid = 1'b0;
+    end
+  endtask
+
+  // Judged just before each hclk edge: with hresetn low there, the slave must
+  // be ready and OKAY, at the first such edge too.
+  task automatic check_reset_response();
+    if (hresetn !== 1'b0) return;
+    reset_edges_checked++;
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+      fail($sformatf("ahb_hreadyout %b and ahb_hresp %b at hclk edge %0d with hresetn low, ready and OKAY expected",
+                     ahb_hreadyout, ahb_hresp, hclk_edges_in_reset + 1));
     end
   endtask
 
@@ -1365,14 +1381,18 @@ module mce_tb;
   // The transfer goes on the bus in the first cycle after hresetn rises, or
   // now and then in the second.
   task automatic arm_first_transfer(input bit write);
-    ahb_request_t request;
     logic [11:0] choices [3];
+    choices = write ? '{REG_GAIN, REG_CTRL, REG_IRQ_ENABLE} : '{REG_ID, REG_GAIN, REG_CTRL};
+    arm_transfer_at(write, choices[$urandom_range(2)], $urandom, chance(25) ? 1 : 0);
+  endtask
+
+  task automatic arm_transfer_at(input bit write, input logic [11:0] address, input logic [31:0] value, input int delay);
+    ahb_request_t request;
     ahb_next_id++;
     first_access_write = write;
-    choices = write ? '{REG_GAIN, REG_CTRL, REG_IRQ_ENABLE} : '{REG_ID, REG_GAIN, REG_CTRL};
-    first_access_address = choices[$urandom_range(2)];
-    first_access_value = $urandom;
-    first_access_delay = chance(25) ? 1 : 0;
+    first_access_address = address;
+    first_access_value = value;
+    first_access_delay = delay;
     request.id = ahb_next_id;
     request.address = first_access_address;
     request.write = first_access_write;
@@ -1697,6 +1717,49 @@ module mce_tb;
     scan_mode = 1'b0;
   endtask
 
+  // hresetn falls again while the transfer of the first cycle after its
+  // release is held, in the second or the third cycle, for a write and a read
+  // of GAIN. The transfer is dropped, and after the next release GAIN still
+  // reads its reset value.
+  task automatic fabric_reset_in_hold();
+    bit write;
+    int fall_cycle;
+    int held_id;
+    int kind;
+    logic [31:0] data;
+    logic [31:0] value;
+
+    for (int variant = 0; variant < 4; variant++) begin
+      write = variant % 2 == 0;
+      fall_cycle = variant < 2 ? 2 : 3;
+      do value = $urandom; while (value[15:0] == 16'h0400);
+
+      // transfer of cycle 1, taken at edge 1
+      fabric_reset_assert(2);
+      arm_transfer_at(write, REG_GAIN, value, 0);
+      held_id = first_access_id;
+      while (hresetn !== 1'b1) @(posedge hclk);
+      repeat (fall_cycle - 2) @(posedge hclk);
+
+      fabric_reset_fall(2);
+      ahb_wait(held_id, kind, data);
+      if (kind != RESULT_DROPPED) begin
+        fail($sformatf("%s of GAIN held when hresetn fell in cycle %0d: response %0d, dropped expected",
+                       write ? "write" : "read", fall_cycle, kind));
+      end
+
+      // next release
+      arm_transfer_at(1'b0, REG_GAIN, 32'h0, 0);
+      while (hresetn !== 1'b1) @(posedge hclk);
+      check_after_fabric_reset();
+      ahb_read(REG_GAIN, data);
+      if (data !== 32'h0000_0400) begin
+        fail($sformatf("GAIN reads %h after a %s of %h was dropped by hresetn in cycle %0d, 00000400 expected",
+                       data, write ? "write" : "read", value, fall_cycle));
+      end
+    end
+  endtask
+
   // An angle period saturates at 65535. The gap is over 131,072 cycles, so
   // that a 16- or 17-bit count that wraps reads a short period instead.
   task automatic long_period();
@@ -1979,7 +2042,7 @@ module mce_tb;
     core_cycle = 0;
     hclk_cycle = 0;
     rst_core_n = 1'b0;
-    hresetn = 1'b0;
+    hresetn = 1'b1;
     core_in_reset = 1'b1;
     hclk_in_reset = 1'b1;
     scan_en = 1'b0;
@@ -2058,8 +2121,14 @@ module mce_tb;
     first_access_delay = 0;
     hclk_edges_released = 0;
     data_held_waits = 0;
+    reset_edges_checked = 0;
     on_core_reset();
     on_fabric_reset();
+
+    // A two-state start gives no falling edge to a plain assignment of 0, so
+    // hresetn falls after a zero delay, as from X, and an asynchronous clear
+    // acts at power-up.
+    #0 hresetn = 1'b0;
 
     // options
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -2111,6 +2180,7 @@ module mce_tb;
       "reset_fabric": begin
         random_state_resets(3, 3'b010);
         test_mode_fabric_reset();
+        fabric_reset_in_hold();
       end
       "reset_both": begin
         random_state_resets(5, 3'b111);
@@ -2166,6 +2236,7 @@ module mce_tb;
     check_correlation_reads();
     $display("%0d correlations read every word of each 64x256", correlations_done);
     $display("first transfers after hresetn: %0d reads and %0d writes served", first_reads_served, first_writes_served);
+    $display("hresetn low at %0d hclk edges, the AHB slave ready and OKAY at each", reset_edges_checked);
     finishing = 1'b1;
     $display("BENCH PASS");
     $finish;
