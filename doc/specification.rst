@@ -488,7 +488,8 @@ item           name                   notes
 core clock     ``clk_core``           0.909 ns in ``func``, 10 ns in ``shift``
 fabric clock   ``hclk``               2.5 ns in ``func``, 10 ns in ``shift``
 core reset     ``rst_core_n``         asynchronous assertion, synchronized release
-fabric reset   ``hresetn``            the same scheme on ``hclk``
+fabric reset   ``hresetn``            asynchronous assertion, release synchronous
+                                      to ``hclk``, then the same synchronizer
 scan           ``scan_en``,           ``scan_mode`` bypasses the reset synchronizers,
                ``scan_mode``,         ``scan_en`` opens every clock gate
                ``scan_in[11:0]``,
@@ -496,8 +497,10 @@ scan           ``scan_en``,           ``scan_mode`` bypasses the reset synchroni
 =============  =====================  ==================================================
 
 Logic uses a synchronous reset from the per-domain reset synchronizer, because
-ASAP7 has no scan flop with an asynchronous reset. The synchronizers stay out
-of the scan chains.
+ASAP7 has no scan flop with an asynchronous reset. The one exception is the
+AHB slave's hold flag, which ``hresetn`` clears at once so that the slave is
+ready at the first ``hclk`` edge of a reset. It and the synchronizers stay
+out of the scan chains.
 
 The ``hclk`` logic takes its reset straight from the synchronizer. The
 ``clk_core`` logic takes it through three register stages, like every other
