@@ -17,12 +17,15 @@ export VERILOG_FILES = $(PROJECT_DIR)/rtl/mce_pkg.sv \
                        $(PROJECT_DIR)/rtl/mce_clock_gate.sv
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(LEVEL_DIR)/constraints/func.sdc
-export ABC_CLOCK_PERIOD_IN_PS = 909
+# ABC maps against the 700 ps stage budget less the flop's clock-to-output
+# and setup and about 100 ps of wire (synth_delay.tcl).
+export ABC_CLOCK_PERIOD_IN_PS = 550
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
 # Without booth, Yosys builds every product as an array of adders.
 export SYNTH_ARGS = -noabc -booth
+export SYNTH_SCRIPT = $(SCRIPT_DIR)/synth_delay.tcl
 
 # Libraries
 export ADDITIONAL_LEFS = $(foreach ram,$(FAKERAM),$(PLATFORM_DIR)/lef/$(ram).lef)

@@ -11,12 +11,12 @@
 # (g_lane[0].rotate_x[3]), before the passes that widen memories see it. The
 # large memories are SRAM macros and are not affected.
 #
-# The flow's own script is sourced unchanged; this file only wraps its
-# hierarchy step.
+# The flow's own script is sourced unchanged, through synth_delay.tcl; this
+# file only wraps its hierarchy step.
 proc hierarchy {args} {
   yosys hierarchy {*}$args
   yosys proc
   yosys memory_collect
   yosys memory_map
 }
-source $::env(SCRIPTS_DIR)/synth.tcl
+source $::env(MCE_SCRIPT_DIR)/synth_delay.tcl
