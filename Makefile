@@ -84,6 +84,36 @@ $(SLICE_ECO_VT)/6_final.odb: $(SLICE_ECO_VT_START)/6_final.odb flow/scripts/eco_
 	  RUN_SCRIPT=$(ROOT)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=5_9_eco_vt run
 	$(call orfs,mce_slice) FLOW_VARIANT=eco_vt NUM_CORES=2 do-finish do-gds
 
+# Timing ECO on the threshold-swapped slice in the router's incremental mode
+# (eco_routed.tcl with ECO_REROUTE=changed, variant eco_fix), as on the top:
+# slew, setup and hold repair on the extracted parasitics, then only the
+# nets whose pins changed are routed again from the global routes kept on
+# the database. The full reroute of the slice's timing ECO (variant eco)
+# took setup from -25.8 to -54.5 ps.
+SLICE_ECO_FIX := $(FLOW_BUILD)/mce_slice/results/asap7/mce_slice/eco_fix
+SLICE_ECO_FIX_ARGS = ECO_REROUTE=changed ECO_ITERATIONS=100 ECO_HOLD_MARGIN=5 \
+	ECO_HOLD_BUFFER_PERCENT=5 ECO_HOLD_CELLS="HB1xp67 HB2xp67 HB3xp67 HB4xp67" ECO_HOLD_VT=L \
+	ECO_HOLD_CELLS_ONLY=1 ECO_HOLD_PIN_ROUNDS=2 ECO_CONGESTION_ITERATIONS=10 ECO_ROUTE_END_ITERATION=30
+.PHONY: slice-eco-fix
+slice-eco-fix: $(SLICE_ECO_FIX)/6_final.odb
+$(SLICE_ECO_FIX)/6_final.odb: $(SLICE_ECO_VT)/6_final.odb flow/scripts/eco_routed.tcl flow/edge_pins.py \
+	  flow/db_guides.py
+	rm -rf $(SLICE_ECO_FIX) $(FLOW_BUILD)/mce_slice/objects/asap7/mce_slice/eco_fix \
+	  $(FLOW_BUILD)/mce_slice/logs/asap7/mce_slice/eco_fix
+	mkdir -p $(SLICE_ECO_FIX) $(FLOW_BUILD)/mce_slice/objects/asap7/mce_slice/eco_fix
+	cp -r $(FLOW_BUILD)/mce_slice/objects/asap7/mce_slice/eco_vt/. $(FLOW_BUILD)/mce_slice/objects/asap7/mce_slice/eco_fix/
+	cp $(SLICE_ECO_VT)/*.sdc $(SLICE_ECO_FIX)/
+	openroad -exit -no_init -python $(ROOT)/flow/edge_pins.py $(SLICE_ECO_VT)/6_final.odb \
+	  $(SLICE_ECO_FIX)/edge_nets.txt
+	openroad -exit -no_init -python $(ROOT)/flow/db_guides.py $(SLICE_ECO_VT)/6_final.odb \
+	  $(SLICE_ECO_FIX)/route_kept.guide
+	$(call orfs,mce_slice) FLOW_VARIANT=eco_fix ECO_DB=$(SLICE_ECO_VT)/6_final.odb \
+	  ECO_SPEF=$(SLICE_ECO_VT)/6_final.spef ECO_GUIDES=$(SLICE_ECO_FIX)/route_kept.guide \
+	  ECO_REROUTE_NETS=$(SLICE_ECO_FIX)/edge_nets.txt $(SLICE_ECO_FIX_ARGS) \
+	  RUN_SCRIPT=$(ROOT)/flow/scripts/eco_routed.tcl RUN_LOG_NAME_STEM=4_9_eco run
+	$(call orfs,mce_slice) FLOW_VARIANT=eco_fix \
+	  do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
 # Views of the slice for the top: one session a corner, with the extracted
 # parasitics and without drivers.
 slice-abstract: $(SLICE_VIEWS)/mce_slice.lef
