@@ -68,8 +68,9 @@ $(SLICE_ECO)/6_final.odb: $(SLICE_FINAL) flow/scripts/eco.tcl
 SLICE_ECO_VT := $(FLOW_BUILD)/mce_slice/results/asap7/mce_slice/eco_vt
 SLICE_ECO_VT_FROM ?= base
 SLICE_ECO_VT_START := $(FLOW_BUILD)/mce_slice/results/asap7/mce_slice/$(SLICE_ECO_VT_FROM)
-# The slice's hand-off: its views, sign-off, targets and scan simulation read it.
-SLICE_HANDOFF := $(SLICE_ECO_VT)
+# The slice's hand-off is the incremental timing ECO below (variant eco_fix):
+# its views, sign-off, targets and scan simulation read it.
+SLICE_HANDOFF = $(SLICE_ECO_FIX)
 SLICE_ECO_VT_ARGS = ECO_VT_ROUNDS=4 ECO_VT_HOLD_ROUNDS=4 ECO_VT_SLVT_CAP=30 ECO_VT_SETUP_MARGIN=5
 .PHONY: slice-eco-vt
 slice-eco-vt: $(SLICE_ECO_VT)/6_final.odb

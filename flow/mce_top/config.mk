@@ -37,7 +37,7 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_VIEWS)/mce_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_VIEWS)/mce_slice_fast.lib
 export LAYER_PARASITICS_FILE = $(SCRIPT_DIR)/set_rc.tcl
-export ADDITIONAL_GDS = $(PROJECT_DIR)/build/flow/mce_slice/results/asap7/mce_slice/eco_vt/6_final.gds
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/flow/mce_slice/results/asap7/mce_slice/eco_fix/6_final.gds
 
 # Floorplan
 # Two slice rows, the row channel and 8 um margins set the height, and the
