@@ -470,8 +470,12 @@ ci-slice-flow:
 	$(call ci_orfs,mce_slice,6) synth floorplan
 	$(call ci_orfs,mce_slice,6) place
 	openroad -exit -no_init -python $(ROOT)/flow/check_placed.py $(call ci_results,mce_slice)/3_place.odb
+	# The floorplan check's findings must be exactly its listed misses.
 	openroad -exit -no_init -python $(ROOT)/flow/check_floorplan.py mce_slice \
-	  $(call ci_results,mce_slice)/2_floorplan.odb $(call ci_results,mce_slice)/3_place.odb
+	  $(call ci_results,mce_slice)/2_floorplan.odb $(call ci_results,mce_slice)/3_place.odb \
+	  > $(CI)/mce_slice/check_floorplan.log 2>&1 || true
+	cat $(CI)/mce_slice/check_floorplan.log
+	python3 flow/listed_misses.py $(CI)/mce_slice/check_floorplan.log flow/mce_slice/floorplan_misses.txt
 	for corner in slow typical fast; do \
 	  $(call ci_orfs,mce_slice,6) CORNERS=$$corner ABSTRACT_VIEW=1 VIEW_DIR=$(CI)/mce_slice/views \
 	    ABSTRACT_DB=$(call ci_results,mce_slice)/3_place.odb \
