@@ -223,19 +223,23 @@ $(TOP_ECO_REPAIR)/6_final.odb: $(TOP_FINAL) $(TOP_GRID)/2_4_floorplan_pdn.odb fl
 # read -14.4 ps setup after two setup rounds (848 cells to SLVT, SLVT 19.7
 # to 20.6%) and hold -48.1 to -45.9 ps after four hold rounds.
 TOP_ECO_VT := $(FLOW_BUILD)/mce_top/results/asap7/mce_top/eco_vt
+# The swaps start from the routed base; TOP_ECO_VT_FROM=eco_repair starts
+# them from the timing ECO's route.
+TOP_ECO_VT_FROM ?= base
+TOP_ECO_VT_START := $(FLOW_BUILD)/mce_top/results/asap7/mce_top/$(TOP_ECO_VT_FROM)
 TOP_ECO_VT_ARGS = ECO_VT_ROUNDS=4 ECO_VT_HOLD_ROUNDS=4 ECO_VT_SLVT_CAP=30 ECO_VT_SETUP_MARGIN=5
 # The top's hand-off: sign-off, targets and the scan simulation read it.
 TOP_HANDOFF := $(TOP_ECO_VT)
 .PHONY: top-eco-vt
 top-eco-vt: $(TOP_ECO_VT)/6_final.odb
-$(TOP_ECO_VT)/6_final.odb: $(TOP_ECO_REPAIR)/6_final.odb flow/scripts/eco_vt.tcl
+$(TOP_ECO_VT)/6_final.odb: $(TOP_ECO_VT_START)/6_final.odb flow/scripts/eco_vt.tcl
 	rm -rf $(TOP_ECO_VT) $(FLOW_BUILD)/mce_top/objects/asap7/mce_top/eco_vt \
 	  $(FLOW_BUILD)/mce_top/logs/asap7/mce_top/eco_vt
 	mkdir -p $(TOP_ECO_VT) $(FLOW_BUILD)/mce_top/objects/asap7/mce_top/eco_vt
-	cp -r $(FLOW_BUILD)/mce_top/objects/asap7/mce_top/eco_repair/. $(FLOW_BUILD)/mce_top/objects/asap7/mce_top/eco_vt/
-	cp $(TOP_ECO_REPAIR)/*.sdc $(TOP_ECO_REPAIR)/clock_period.txt $(TOP_ECO_VT)/
-	$(call orfs,mce_top) FLOW_VARIANT=eco_vt NUM_CORES=4 ECO_DB=$(TOP_ECO_REPAIR)/6_final.odb \
-	  ECO_SPEF=$(TOP_ECO_REPAIR)/6_final.spef $(TOP_ECO_VT_ARGS) \
+	cp -r $(FLOW_BUILD)/mce_top/objects/asap7/mce_top/$(TOP_ECO_VT_FROM)/. $(FLOW_BUILD)/mce_top/objects/asap7/mce_top/eco_vt/
+	cp $(TOP_ECO_VT_START)/*.sdc $(TOP_ECO_VT_START)/clock_period.txt $(TOP_ECO_VT)/
+	$(call orfs,mce_top) FLOW_VARIANT=eco_vt NUM_CORES=4 ECO_DB=$(TOP_ECO_VT_START)/6_final.odb \
+	  ECO_SPEF=$(TOP_ECO_VT_START)/6_final.spef $(TOP_ECO_VT_ARGS) \
 	  RUN_SCRIPT=$(ROOT)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=5_9_eco_vt run
 	$(call orfs,mce_top) FLOW_VARIANT=eco_vt NUM_CORES=4 do-finish do-gds
 
