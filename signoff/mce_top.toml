@@ -34,12 +34,11 @@ modes = ["func"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
-# Shift mode: scan_en switches between shift and capture, launched by the
-# tester on each domain's shift edge with 20% of the 10 ns cycle.
+# hresetn's release is an hclk input with the bus's budget.
 [[timing.port]]
-name = "scan_en"
-modes = ["shift"]
-input_pct = [0, 20]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 1.1]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 

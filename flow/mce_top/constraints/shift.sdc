@@ -61,17 +61,13 @@ set_input_delay {*}$fabric -min 0 $fabric_in
 set_output_delay {*}$fabric -max $budget $fabric_out
 set_output_delay {*}$fabric -min 0 $fabric_out
 
-# Test controls reach both domains
+# Test controls reach both domains. The tester launches them against the
+# fabric's shift clock, and the clk_core loads take them within the same
+# 10 ns shift cycle, since both shift clocks come from the tester in phase.
 set controls [get_ports {scan_en scan_mode}]
-set_input_delay {*}$core -max $budget $controls
-set_input_delay {*}$core -min 0 $controls
-set_input_delay {*}$fabric -max $budget -add_delay $controls
-set_input_delay {*}$fabric -min 0 -add_delay $controls
-# The tester launches scan_en on each domain's own shift edge, so each SE pin
-# is timed against its own clock's input delay. The other clock's arrival
-# would fall under the crossing bound below and is cut.
-set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks hclk]
-set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk_core]
+set_input_delay {*}$fabric -max $budget $controls
+set_input_delay {*}$fabric -min 0 $controls
+set_max_delay $period -ignore_clock_latency -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk_core]
 
 # Clock domain crossings
 # Chains never cross between the clocks, and the functional crossings keep the
