@@ -119,3 +119,9 @@ rev2_place,mce_top,floorplan,,,,,,,revision 2 die 475.17 x 291.436 um; margins 2
 rev2_place,mce_top,placement,-400.4,-165.2,,,,,density 0.72 and step 1.02; crossing nets not kept; not finished (detailed placement stopped at session end)
 slice_tree,mce_slice,global route,-90.1,,,0,,,new tree on the third pass's placement (frozen RTL): port registers 281.6 ps after the pin at SS (556.2); port skew 15.0 ps (57.1); hold FF -0.3 ps (-87.7)
 slice_tree,mce_slice,global route,-152.7,-3.53,,0,,,RTL batch (466d0f2) with the new tree: start utilisation 50.79%; port registers 298.6 ps at SS; port skew 13.0 ps; hold FF -15.5 ps; worst setup u_apply.partial_i
+slice_route_4,mce_slice,global route,-152.7,-3.53,,0,,,first build with the flow's ABC script (3f2f9f6); ripple adders in the apply unit
+slice_route_4,mce_slice,sign-off,-155.1,-1.30,0,,0,,"first build, threshold swaps on the routed base; sign-off FAIL on the stale clocks row; slew 29 pins"
+slice_route_4,mce_slice,global route,-32.3,-0.16,,0,,12790,"delay target 550 ps for ABC (synth_delay.tcl); 42,622 cells synthesized"
+slice_route_4,mce_slice,routed,-26.1,-0.06,9,0,0,,"threshold swaps on the routed base (eco_vt), ORFS extraction"
+slice_route_4,mce_slice,routed,-54.5,-0.54,,0,0,,timing ECO with the whole slice routed again (eco); not used
+slice_route_4,mce_slice,sign-off,-37.6,-0.10,1,0,0,6903,"incremental ECO (eco_fix), hand-off; SIGNOFF OPEN (slack, electrical); hold -8.3 ps FF; slew 33 pins"
