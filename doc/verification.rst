@@ -282,6 +282,11 @@ top    all      29                   29
 top    control  20                   20
 =====  =======  ===================  ===================
 
+On the RTL of commit 723b60b (the AHB slave's hold flag) with the bench of
+commit 2a77d66, the top's draw catches 30 of 30 and 20 of 20, and the
+slice's keeps 26 and 18 with the same survivors. The change to the AHB slave
+changed the top's draw, and the top survivor below was not drawn in it.
+
 The memory port rule now catches the ``u_lowres`` write enable stuck at 1,
 which survived before (slice mutant 6, failed in ``test=ahb,seed=2`` with
 ``64x256 number 0: word 0 read 0 times, but 7 correlations have run``). The
