@@ -798,28 +798,25 @@ top ``u_out_buffer.tile_sent`` to ``u_sequencer.tiles``      747     counted fro
 The counters ``TILES`` and ``ABANDONED`` then count one cycle later, which no
 AHB read can see, because it reads them through the snapshot.
 
-The slice of commit 466d0f2, placed with the committed flow settings outside
-the run records, holds the scan netlist, taps and macros at 50.79% at the
-floorplan (51.00% at RTL freeze) with 43,252 cells after synthesis (43,821).
-The input buffer's select is gone from the stage after the capture, whose
-worst path now runs from ``word_a`` through a subtract into ``step_word``
-(781 ps). The slice still has 623 endpoints over 700 ps, the worst 793 ps
-(``u_apply.g_pair[*].stored_zero`` to ``sum_q``), at a worst slack of -2.7 ps
-with ideal clocks. The flow maps and sizes every path to the full period, and
-its adders come out as ripple chains of majority cells (the top's 21-bit
-high-half add of the combine unit is 18 such cells in series), so the
-placed netlist does not keep the budget whatever the RTL's depth. These
-paths are open. The top has not been placed from this RTL.
+The flow's ABC script gives the mapper no delay target, and its area
+recovery turned every adder into a ripple chain of majority cells as deep
+as the level's deepest cone (the slice's 25-bit sum ``partial_i`` took 22
+such cells and 950 ps at SS). Synthesis therefore maps against a delay
+target of 550 ps, the 700 ps budget less the flop's clock-to-output and
+setup and about 100 ps of wire. With it the slice synthesizes to 42,622
+cells (43,252 before) and starts at 50.32% at the floorplan, and its setup
+after repair at global routing is -32.3 ps (-152.7 ps before). The paths
+over 700 ps of logic were not counted again on this netlist.
 
 RTL freeze
 ~~~~~~~~~~
 
 The RTL was frozen at commit 6c5894c. The RTL batch of the closure changes
-the RTL after it (last change at commit 466d0f2) for the stage budget (the input
-buffer select, the rotation and the paths below), the core reset stages and
-the AHB slave after ``hresetn``, and leaves the outline as it is. No new
-freeze is declared yet, because the placed slice still has paths over the
-stage budget (see above) and the review of the batch left faults open
+the RTL after it for the stage budget (the input buffer select, the rotation
+and the paths above), the core reset stages and the AHB slave after
+``hresetn``, and leaves the outline as it is. Its last change is commit
+723b60b, where ``hresetn`` clears the AHB slave's hold flag at once. No new
+freeze is declared yet, because the review of the batch left faults open
 (design review, "Review of the closure's RTL batch"). From the
 first placed scan netlist of 6c5894c the slice core is 191.43 x 140.13 um (die 195.75 x
 144.45 um), where the scan netlist, taps and macros measure 51.00% at the
