@@ -125,3 +125,8 @@ slice_route_4,mce_slice,global route,-32.3,-0.16,,0,,12790,"delay target 550 ps 
 slice_route_4,mce_slice,routed,-26.1,-0.06,9,0,0,,"threshold swaps on the routed base (eco_vt), ORFS extraction"
 slice_route_4,mce_slice,routed,-54.5,-0.54,,0,0,,timing ECO with the whole slice routed again (eco); not used
 slice_route_4,mce_slice,sign-off,-37.6,-0.10,1,0,0,6903,"incremental ECO (eco_fix), hand-off; SIGNOFF OPEN (slack, electrical); hold -8.3 ps FF; slew 33 pins"
+top_route_8,mce_top,global route,-139.7,-39.37,,,,10906,first build with the flow's ABC script on the first slice build's views; repair stopped at iteration 456 (u_combine.low_i)
+top_route_8,mce_top,placement,31.4,0,,,,9909,"delay target 550 ps; 61,424 cells synthesized; crossing-net drivers no longer dont_touch"
+top_route_8,mce_top,global route,0.2,0,0,0,,,after repair; hold +6.6 ps
+top_route_8,mce_top,routed,3.2,0,,0,1,,"threshold swaps on the routed base (eco_vt), ORFS extraction, hold -7.1 ps; one M4 marker"
+top_route_8,mce_top,sign-off,3.2,0,117,,1,11031,"hand-off (eco_vt from base); SIGNOFF FAIL on IR VSS 2.15%; open hold FF -7.2 ps, shift hold -569.8 ps, slew 214 pins, clocks, routing, levels"
