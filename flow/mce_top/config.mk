@@ -130,7 +130,11 @@ export MCE_CLOCK_DONT_TOUCH = 1
 # The marks are taken off before detailed routing, where global_connect
 # joins the marked buffers' supplies again (clock_release.tcl).
 export PRE_DETAIL_ROUTE_TCL = $(SCRIPT_DIR)/clock_release.tcl
-export HOLD_SLACK_MARGIN = 10
+# Hold margin: with 10 ps the rebuilt top (run record top_route_8) still
+# missed hold at sign-off's fast corner by up to 7.2 ps on 117 endpoints
+# (input ports to the pass-through's first stage, scan paths in the output
+# buffer) after the threshold swaps, so the repair aims 20 ps above zero.
+export HOLD_SLACK_MARGIN = 20
 # Repair after the tree stood at -123 ps for most of an hour without a limit.
 export MCE_CTS_REPAIR_ITERATIONS = 400
 export SETUP_SLACK_MARGIN = 0

@@ -33,6 +33,31 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 set core_width [expr {([[$block getCoreArea] xMax] - [[$block getCoreArea] xMin]) / double($units)}]
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 \
   -offset [expr {$core_width - 1.3}] -number_of_straps 1
+# The rows of the spine start 2 um (the rows' macro halo) from the slices'
+# facing edges, where the periodic M5 pairs fall into the halo: the first
+# pair that the spine's rails reach stands 4.0 um inside the west row edge
+# and the last 2.9 um inside the east one. The clock trunk's buffers sit
+# along that west edge, and on the rebuilt top (run record top_route_8) the
+# static drop on VSS peaked there at 15.1 mV (2.15%): 11 mV at the first pair,
+# and 4 mV more along the M1 and M2 rails to the row's end. One more pair
+# stands 0.3 um inside each row edge that faces a slice across the spine.
+set halo_x $::env(MACRO_ROWS_HALO_X)
+set core_x [expr {[[$block getCoreArea] xMin] / double($units)}]
+set core_middle [expr {$core_x + $core_width / 2.0}]
+set spine_edges {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $slice} continue
+  set box [$inst getBBox]
+  if {[$box xMax] / double($units) < $core_middle} {
+    lappend spine_edges [expr {[$box xMax] / double($units) + $halo_x + 0.3 - $core_x}]
+  } else {
+    lappend spine_edges [expr {[$box xMin] / double($units) - $halo_x - 0.3 - 0.312 - $core_x}]
+  }
+}
+foreach edge [lsort -real -unique $spine_edges] {
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $edge \
+    -number_of_straps 1
+}
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 5.4
 
