@@ -1,5 +1,8 @@
 include = ["signoff/mce_top.limits.toml", "signoff/mce_top.power.toml"]
 design = "designs/mce_top.json"
+# The shift mode's two clocks come from one tester waveform (the shift
+# constraints); the functional clk_core and hclk stay unrelated.
+related_clocks = [["shift_core", "shift_hclk"]]
 
 [vars]
 slice = "build/flow/mce_slice"
