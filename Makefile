@@ -70,7 +70,7 @@ SLICE_ECO_VT_FROM ?= base
 SLICE_ECO_VT_START := $(FLOW_BUILD)/mce_slice/results/asap7/mce_slice/$(SLICE_ECO_VT_FROM)
 # The slice's hand-off is the incremental timing ECO below (variant eco_fix):
 # its views, sign-off, targets and scan simulation read it.
-SLICE_HANDOFF = $(SLICE_ECO_FIX)
+SLICE_HANDOFF = $(SLICE_ECO_SKEW)
 SLICE_ECO_VT_ARGS = ECO_VT_ROUNDS=4 ECO_VT_HOLD_ROUNDS=4 ECO_VT_SLVT_CAP=30 ECO_VT_SETUP_MARGIN=5
 .PHONY: slice-eco-vt
 slice-eco-vt: $(SLICE_ECO_VT)/6_final.odb
@@ -113,6 +113,34 @@ $(SLICE_ECO_FIX)/6_final.odb: $(SLICE_ECO_VT)/6_final.odb flow/scripts/eco_route
 	  ECO_REROUTE_NETS=$(SLICE_ECO_FIX)/edge_nets.txt $(SLICE_ECO_FIX_ARGS) \
 	  RUN_SCRIPT=$(ROOT)/flow/scripts/eco_routed.tcl RUN_LOG_NAME_STEM=4_9_eco run
 	$(call orfs,mce_slice) FLOW_VARIANT=eco_fix \
+	  do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
+# Useful skew and slew sizing on the incremental ECO's database (variant
+# eco_skew): the registers that flow/mce_slice/late_clocks.tsv lists are
+# clocked later through delay cells (clock_late.tcl), the drivers of pins
+# over their slew limit are sized up or, for registers, buffered
+# (slew_size.tcl), then hold repair and the incremental route as in
+# eco_fix.
+SLICE_ECO_SKEW := $(FLOW_BUILD)/mce_slice/results/asap7/mce_slice/eco_skew
+.PHONY: slice-eco-skew
+slice-eco-skew: $(SLICE_ECO_SKEW)/6_final.odb
+$(SLICE_ECO_SKEW)/6_final.odb: $(SLICE_ECO_FIX)/6_final.odb flow/scripts/eco_routed.tcl \
+	  flow/scripts/clock_late.tcl flow/scripts/slew_size.tcl flow/mce_slice/late_clocks.tsv \
+	  flow/edge_pins.py flow/db_guides.py
+	rm -rf $(SLICE_ECO_SKEW) $(FLOW_BUILD)/mce_slice/objects/asap7/mce_slice/eco_skew \
+	  $(FLOW_BUILD)/mce_slice/logs/asap7/mce_slice/eco_skew
+	mkdir -p $(SLICE_ECO_SKEW) $(FLOW_BUILD)/mce_slice/objects/asap7/mce_slice/eco_skew
+	cp -r $(FLOW_BUILD)/mce_slice/objects/asap7/mce_slice/eco_fix/. $(FLOW_BUILD)/mce_slice/objects/asap7/mce_slice/eco_skew/
+	cp $(SLICE_ECO_FIX)/*.sdc $(SLICE_ECO_SKEW)/
+	openroad -exit -no_init -python $(ROOT)/flow/edge_pins.py $(SLICE_ECO_FIX)/6_final.odb \
+	  $(SLICE_ECO_SKEW)/edge_nets.txt
+	openroad -exit -no_init -python $(ROOT)/flow/db_guides.py $(SLICE_ECO_FIX)/6_final.odb \
+	  $(SLICE_ECO_SKEW)/route_kept.guide
+	$(call orfs,mce_slice) FLOW_VARIANT=eco_skew ECO_DB=$(SLICE_ECO_FIX)/6_final.odb \
+	  ECO_SPEF=$(SLICE_ECO_FIX)/6_final.spef ECO_GUIDES=$(SLICE_ECO_SKEW)/route_kept.guide \
+	  ECO_REROUTE_NETS=$(SLICE_ECO_SKEW)/edge_nets.txt ECO_LATE_CLOCKS=$(ROOT)/flow/mce_slice/late_clocks.tsv ECO_SLEW_SIZE=3 \
+	  $(SLICE_ECO_FIX_ARGS) RUN_SCRIPT=$(ROOT)/flow/scripts/eco_routed.tcl RUN_LOG_NAME_STEM=4_9_eco run
+	$(call orfs,mce_slice) FLOW_VARIANT=eco_skew \
 	  do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 # Views of the slice for the top: one session a corner, with the extracted

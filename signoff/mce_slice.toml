@@ -3,8 +3,8 @@ design = "designs/mce_slice.json"
 
 [files]
 synth = "build/flow/mce_slice/results/asap7/mce_slice/base/1_2_yosys.v"
-odb = "build/flow/mce_slice/results/asap7/mce_slice/eco_fix/6_final.odb"
-gds = "build/flow/mce_slice/results/asap7/mce_slice/eco_fix/6_final.gds"
+odb = "build/flow/mce_slice/results/asap7/mce_slice/eco_skew/6_final.odb"
+gds = "build/flow/mce_slice/results/asap7/mce_slice/eco_skew/6_final.gds"
 
 # Memory power for IR, from the specification
 [power]

@@ -48,7 +48,7 @@ load_ff = 5
 [[macro]]
 name = "mce_slice"
 lef = "$slice/views/mce_slice.lef"
-gds = "$slice/results/asap7/mce_slice/eco_fix/6_final.gds"
+gds = "$slice/results/asap7/mce_slice/eco_skew/6_final.gds"
 lib = { slow = "$slice/views/mce_slice_slow.lib", typical = "$slice/views/mce_slice_typical.lib", fast = "$slice/views/mce_slice_fast.lib" }
 
 [[macro]]

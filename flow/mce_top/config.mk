@@ -37,7 +37,7 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_VIEWS)/mce_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(SLICE_VIEWS)/mce_slice_fast.lib
 export LAYER_PARASITICS_FILE = $(SCRIPT_DIR)/set_rc.tcl
-export ADDITIONAL_GDS = $(PROJECT_DIR)/build/flow/mce_slice/results/asap7/mce_slice/eco_fix/6_final.gds
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/flow/mce_slice/results/asap7/mce_slice/eco_skew/6_final.gds
 
 # Floorplan
 # Two slice rows, the row channel and 8 um margins set the height, and the
@@ -130,11 +130,11 @@ export MCE_CLOCK_DONT_TOUCH = 1
 # The marks are taken off before detailed routing, where global_connect
 # joins the marked buffers' supplies again (clock_release.tcl).
 export PRE_DETAIL_ROUTE_TCL = $(SCRIPT_DIR)/clock_release.tcl
-# Hold margin: with 10 ps the rebuilt top (run record top_route_8) still
-# missed hold at sign-off's fast corner by up to 7.2 ps on 117 endpoints
-# (input ports to the pass-through's first stage, scan paths in the output
-# buffer) after the threshold swaps, so the repair aims 20 ps above zero.
-export HOLD_SLACK_MARGIN = 20
+# Hold margin: 20 ps (for the 7.2 ps that top_route_8 missed at sign-off's
+# fast corner) put so many hold buffers beside the strips' inputs that
+# legalisation after global routing failed (DPL-0036), the cells were placed
+# again with a reach of 100 um and setup read -5.09 ns; the flow stays at 10.
+export HOLD_SLACK_MARGIN = 10
 # Repair after the tree stood at -123 ps for most of an hour without a limit.
 export MCE_CTS_REPAIR_ITERATIONS = 400
 export SETUP_SLACK_MARGIN = 0

@@ -23,14 +23,17 @@
 # ECO_HOLD_PIN_ROUNDS (rounds of delay cells on the input pins that hold
 # repair leaves), ECO_HOLD_SWAP_VT (threshold for the RVT delay cells and
 # buffers ahead of hold misses), ECO_EARLY_CLOCKS
-# (registers to clock earlier, with the ps), ECO_PORT_SKEW (the largest
+# (registers to clock earlier, with the ps), ECO_LATE_CLOCKS (a file of
+# registers to clock later, clock_late.tcl), ECO_PORT_SKEW (the largest
 # distance in ps of a port register's clock from their mean,
 # clock_port_skew.tcl), ECO_CONGESTION_ITERATIONS (global routing's rounds;
 # changed only), ECO_ROUTE_END_ITERATION (detailed routing's last; changed
 # only), ECO_DRC_REPORT (the router's markers on ECO_DB, whose signal nets
 # are routed again; changed only), ECO_REROUTE_NETS (a file of more nets
 # to route again, flow/edge_pins.py; changed only), ECO_SLEW_REPAIR (0:
-# no slew repair), ECO_SETUP_ARGS (more arguments for setup repair).
+# no slew repair), ECO_SLEW_SIZE (rounds of sizing up the drivers of pins
+# still over their slew limit, slew_size.tcl), ECO_SETUP_ARGS (more
+# arguments for setup repair).
 # Output: with changed, 5_2_route.odb and 5_1_grt.sdc of the running flow
 # variant, for the flow's fill and finishing steps; with all, 4_cts.odb and
 # 4_cts.sdc, for its routing steps.
@@ -95,6 +98,13 @@ set ::mce_early_clocks [env_var_or_empty ECO_EARLY_CLOCKS]
 set ::mce_early_clocks_name ECO_EARLY_CLOCKS
 source $::env(MCE_SCRIPT_DIR)/clock_early.tcl
 
+# Useful skew the other way (ECO_LATE_CLOCKS: a file of registers and the
+# delay cells to clock them through), clock_late.tcl.
+if {[env_var_or_empty ECO_LATE_CLOCKS] ne ""} {
+  set ::mce_late_clocks_file $::env(ECO_LATE_CLOCKS)
+  source $::env(MCE_SCRIPT_DIR)/clock_late.tcl
+}
+
 if {[env_var_or_empty ECO_PORT_SKEW] ne ""} {
   set ::mce_port_skew $::env(ECO_PORT_SKEW)
   source $::env(MCE_SCRIPT_DIR)/clock_port_skew.tcl
@@ -125,6 +135,12 @@ if {[env_var_or_empty ECO_REPAIR] ne "0"} {
   # route started.
   if {[env_var_or_empty ECO_SLEW_REPAIR] ne "0"} {
     repair_design -verbose
+  }
+  # ECO_SLEW_SIZE (rounds): the drivers of pins still over their slew limit
+  # are sized up, slew_size.tcl.
+  if {[env_var_or_empty ECO_SLEW_SIZE] ne ""} {
+    set ::mce_slew_size_rounds $::env(ECO_SLEW_SIZE)
+    source $::env(MCE_SCRIPT_DIR)/slew_size.tcl
   }
   # ECO_SETUP_ARGS: more arguments for setup repair. Without slew repair
   # ahead of it, setup repair on the eighth-pass top stopped on RSZ-0074 (no
