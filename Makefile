@@ -138,7 +138,7 @@ $(SLICE_ECO_SKEW)/6_final.odb: $(SLICE_ECO_FIX)/6_final.odb flow/scripts/eco_rou
 	  $(SLICE_ECO_SKEW)/route_kept.guide
 	$(call orfs,mce_slice) FLOW_VARIANT=eco_skew ECO_DB=$(SLICE_ECO_FIX)/6_final.odb \
 	  ECO_SPEF=$(SLICE_ECO_FIX)/6_final.spef ECO_GUIDES=$(SLICE_ECO_SKEW)/route_kept.guide \
-	  ECO_REROUTE_NETS=$(SLICE_ECO_SKEW)/edge_nets.txt ECO_LATE_CLOCKS=$(ROOT)/flow/mce_slice/late_clocks.tsv ECO_SLEW_SIZE=3 \
+	  ECO_REROUTE_NETS=$(SLICE_ECO_SKEW)/edge_nets.txt ECO_LATE_CLOCKS=$(ROOT)/flow/mce_slice/late_clocks.tsv ECO_SLEW_SIZE=4 ECO_SLEW_SIZE_LIMIT=280 \
 	  $(SLICE_ECO_FIX_ARGS) RUN_SCRIPT=$(ROOT)/flow/scripts/eco_routed.tcl RUN_LOG_NAME_STEM=4_9_eco run
 	$(call orfs,mce_slice) FLOW_VARIANT=eco_skew \
 	  do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds

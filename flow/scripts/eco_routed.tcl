@@ -88,6 +88,18 @@ foreach net [$block getNets] {
   set pins_before([$net getName]) [eco_net_pins $net]
 }
 
+set reroute_all [expr {[env_var_or_empty ECO_REROUTE] eq "all"}]
+if {!$reroute_all} {
+  # The global routes come from the flow's guides: without them the
+  # incremental global route of the fourth-pass top, after 902 new buffers,
+  # ran single-threaded for over 25 minutes before it was stopped.
+  read_guides $::env(ECO_GUIDES)
+  # Started before any edit, so that the global router sees every net that
+  # the edits make: with the late clocks' cells inserted ahead of it, two of
+  # their nets got no route on slice_route_5.
+  global_route -start_incremental
+}
+
 # Useful skew (ECO_EARLY_CLOCKS: pairs of instance and ps), clock_early.tcl.
 # Hold repair below then mends the paths into each moved register and its
 # short paths out.
@@ -112,14 +124,6 @@ if {[env_var_or_empty ECO_PORT_SKEW] ne ""} {
 
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(MCE_SCRIPT_DIR)/clock_dont_touch.tcl
-set reroute_all [expr {[env_var_or_empty ECO_REROUTE] eq "all"}]
-if {!$reroute_all} {
-  # The global routes come from the flow's guides: without them the
-  # incremental global route of the fourth-pass top, after 902 new buffers,
-  # ran single-threaded for over 25 minutes before it was stopped.
-  read_guides $::env(ECO_GUIDES)
-  global_route -start_incremental
-}
 # ECO_REPAIR=0 leaves the cells as they are, for the nets of the router's
 # markers (ECO_DRC_REPORT) alone: with the repair, the seventh pass's
 # detailed routing stopped on DRT-1231 in its third iteration.
@@ -140,6 +144,7 @@ if {[env_var_or_empty ECO_REPAIR] ne "0"} {
   # are sized up, slew_size.tcl.
   if {[env_var_or_empty ECO_SLEW_SIZE] ne ""} {
     set ::mce_slew_size_rounds $::env(ECO_SLEW_SIZE)
+    set ::mce_slew_size_limit [env_var_or_empty ECO_SLEW_SIZE_LIMIT]
     source $::env(MCE_SCRIPT_DIR)/slew_size.tcl
   }
   # ECO_SETUP_ARGS: more arguments for setup repair. Without slew repair
@@ -366,6 +371,19 @@ if {$reroute_all} {
       set touched_net($name) 1
     }
   }
+  # Signal nets with two or more pins and no wire are routed as well: on
+  # slice_route_5 two of the new clock nets came out of the ECO without
+  # one, and sign-off's extraction found them open.
+  set unwired 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL" && ![info exists touched_net([$net getName])]} {
+      set touched_net([$net getName]) 1
+      incr unwired
+    }
+  }
+  puts "ECO: $unwired more nets without a wire"
   # ECO_REROUTE_NETS: a file of more nets to route again, one a line, first
   # field the net's name (flow/edge_pins.py writes the nets whose wires meet
   # a pin in a first-iteration worker box that holds none of its access
@@ -431,6 +449,16 @@ if {$reroute_all} {
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
     -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
   global_connect
+  # Every signal net with two or more pins must have come out with a wire.
+  set open_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { lappend open_nets [$net getName] }
+  }
+  if {[llength $open_nets]} {
+    utl::error FLW 766 "ECO: [llength $open_nets] nets without a wire after routing: [lrange $open_nets 0 9]"
+  }
 
   write_db $::env(RESULTS_DIR)/5_2_route.odb
   write_sdc -no_timestamp $::env(RESULTS_DIR)/5_1_grt.sdc

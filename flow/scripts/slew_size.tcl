@@ -55,6 +55,14 @@ proc slew_size_next {master} {
   return ""
 }
 
+# ::mce_slew_size_limit (ps, optional): the rounds size against this
+# tighter limit, for the routes that the changed nets get afterwards; the
+# kit's own limit (320 ps, default_max_transition of its Liberty) is set
+# back after them. On slice_route_5 a driver sized to just under 320 ps on
+# the old route read 387.5 ps after its net was routed again.
+if {[info exists ::mce_slew_size_limit] && $::mce_slew_size_limit ne ""} {
+  set_max_transition $::mce_slew_size_limit [current_design]
+}
 set sized {}
 set buffered {}
 if {![info exists ::mce_slew_size_buffer]} { set ::mce_slew_size_buffer BUFx6f_ASAP7_75t_L }
@@ -109,6 +117,9 @@ for {set round 1} {$round <= $::mce_slew_size_rounds} {incr round} {
   eco_read_parasitics
   puts "Slew sizing round $round: [llength $pins] pins over their limit, $changed drivers sized up"
   if {!$changed} break
+}
+if {[info exists ::mce_slew_size_limit] && $::mce_slew_size_limit ne ""} {
+  set_max_transition 320 [current_design]
 }
 set left [llength [slew_size_violators]]
 puts "Slew sizing: [dict size $sized] cells sized up, [dict size $buffered] registers buffered, $left pins still over their limit"
