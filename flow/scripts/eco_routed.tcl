@@ -24,7 +24,9 @@
 # repair leaves), ECO_HOLD_SWAP_VT (threshold for the RVT delay cells and
 # buffers ahead of hold misses), ECO_EARLY_CLOCKS
 # (registers to clock earlier, with the ps), ECO_LATE_CLOCKS (a file of
-# registers to clock later, clock_late.tcl), ECO_PORT_SKEW (the largest
+# registers to clock later, clock_late.tcl), ECO_CLOCK_REPEATERS (registers
+# and the buffer to put halfway along their clock wire, clock_repeat.tcl),
+# ECO_PORT_SKEW (the largest
 # distance in ps of a port register's clock from their mean,
 # clock_port_skew.tcl), ECO_CONGESTION_ITERATIONS (global routing's rounds;
 # changed only), ECO_ROUTE_END_ITERATION (detailed routing's last; changed
@@ -115,6 +117,14 @@ source $::env(MCE_SCRIPT_DIR)/clock_early.tcl
 if {[env_var_or_empty ECO_LATE_CLOCKS] ne ""} {
   set ::mce_late_clocks_file $::env(ECO_LATE_CLOCKS)
   source $::env(MCE_SCRIPT_DIR)/clock_late.tcl
+}
+
+# Clock repeaters (ECO_CLOCK_REPEATERS: pairs of register and buffer cell)
+# halfway along a leaf wire that breaks the clock-pin slew limit,
+# clock_repeat.tcl.
+set ::mce_clock_repeaters [env_var_or_empty ECO_CLOCK_REPEATERS]
+if {[llength $::mce_clock_repeaters]} {
+  source $::env(MCE_SCRIPT_DIR)/clock_repeat.tcl
 }
 
 if {[env_var_or_empty ECO_PORT_SKEW] ne ""} {
