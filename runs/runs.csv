@@ -130,3 +130,5 @@ top_route_8,mce_top,placement,31.4,0,,,,9909,"delay target 550 ps; 61,424 cells 
 top_route_8,mce_top,global route,0.2,0,0,0,,,after repair; hold +6.6 ps
 top_route_8,mce_top,routed,3.2,0,,0,1,,"threshold swaps on the routed base (eco_vt), ORFS extraction, hold -7.1 ps; one M4 marker"
 top_route_8,mce_top,sign-off,3.2,0,117,,1,11031,"hand-off (eco_vt from base); SIGNOFF FAIL on IR VSS 2.15%; open hold FF -7.2 ps, shift hold -569.8 ps, slew 214 pins, clocks, routing, levels"
+slice_route_5,mce_slice,routed,6.0,0,0,0,,,"late clocks and slew sizing on eco_fix (eco_skew, c64fef2), timing-only sign-off; two late-clock nets unrouted; slew 4 pins"
+slice_route_5,mce_slice,sign-off,8.1,0,0,0,0,6909,"eco_skew again (5f6bdfe), hand-off; SIGNOFF PASS; hold +1.6 ps FF; no slew pin over"

@@ -2,18 +2,18 @@ name,figure,value
 mce_slice,bench_angle_cycles,1294
 mce_slice,bench_lanes,1
 mce_slice,bench_loop_cycles,33
-mce_slice,cell_area_um2,6902.94
+mce_slice,cell_area_um2,6908.56
 mce_slice,core_area_um2,26825.1
 mce_slice,die_area_um2,28276.1
 mce_slice,excepted_endpoints,0
 mce_slice,exceptions,1
-mce_slice,hold_slack_ns,-0.008337
+mce_slice,hold_slack_ns,0.001563
 mce_slice,period_ns,0.909
-mce_slice,power_mw,42.6413
-mce_slice,setup_slack_ns,-0.037577
+mce_slice,power_mw,42.6541
+mce_slice,setup_slack_ns,0.008129
 mce_slice,synth_cells,42617
 mce_slice,timed_endpoints,33514
-mce_slice,wire_length_um,285115
+mce_slice,wire_length_um,285318
 mce_top,angle_cycles_margin,65
 mce_top,bench_angle_cycles,1294
 mce_top,bench_lanes,1
