@@ -749,9 +749,12 @@ and M7 to the slices' M5 pins and the spine's own M5 straps. A slice takes its
 current at the middle of its M5 pins, so each slice row has an M6 pair and an
 M8 pair on that line, and the M7 straps over a slice stand over its pins at
 10.8 um pitch, each over a pin of its own net, with the vias stacked. The
-spine's M5 pairs repeat every 5.4 um from the core's left edge, and one more
+spine's M5 pairs repeat every 5.4 um from the core's left edge, one more
 pair stands 1.3 um inside its right edge, so that the edge strip's port
-registers are no more than about 3 um from an M5 strap on either side. The 3%
+registers are no more than about 3 um from an M5 strap on either side, and
+one more pair stands 0.3 um inside each edge of the spine's rows that faces
+a slice, where the clock trunk's buffers line the rows' ends and would
+otherwise draw their current up to 4 um along the M1 and M2 rails. The 3%
 static drop is shared: 1.0% inside a slice, 2.0% from the top's feed points to
 the slice pins. The top is fed at bump positions, 50 um apart on each rail.
 
