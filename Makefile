@@ -257,7 +257,9 @@ TOP_ECO_VT_FROM ?= base
 TOP_ECO_VT_START := $(FLOW_BUILD)/mce_top/results/asap7/mce_top/$(TOP_ECO_VT_FROM)
 TOP_ECO_VT_ARGS = ECO_VT_ROUNDS=4 ECO_VT_HOLD_ROUNDS=4 ECO_VT_SLVT_CAP=30 ECO_VT_SETUP_MARGIN=5
 # The top's hand-off: sign-off, targets and the scan simulation read it.
-TOP_HANDOFF := $(TOP_ECO_VT)
+# It is the incremental timing ECO on the threshold swaps (variant eco_fix,
+# below).
+TOP_HANDOFF = $(TOP_ECO_FIX)
 .PHONY: top-eco-vt
 top-eco-vt: $(TOP_ECO_VT)/6_final.odb
 $(TOP_ECO_VT)/6_final.odb: $(TOP_ECO_VT_START)/6_final.odb flow/scripts/eco_vt.tcl
@@ -418,7 +420,7 @@ top-gds: slice-gds
 	$(MAKE) --no-print-directory top-route
 	$(call orfs,mce_top) do-finish do-gds
 
-signoff: top-gds top-eco-vt
+signoff: top-gds top-eco-fix
 	status=0; \
 	signoff run signoff/mce_slice.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	signoff run signoff/mce_top.toml -j $(SIGNOFF_CORES) --record || status=1; \
