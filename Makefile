@@ -287,7 +287,11 @@ $(TOP_ECO_VT)/6_final.odb: $(TOP_ECO_VT_START)/6_final.odb flow/scripts/eco_vt.t
 # runs without its buffering and buffer-removal moves: without slew repair
 # the first stopped on RSZ-0074 and the second crashed (signal 11 in the
 # buffer-removal move's slew estimate), both on the guides' buffer trees.
-# Two clock edits go first. The core reset synchronizer's second stage is
+# Hold is mended only by delay cells at the endpoints' own pins
+# (ECO_HOLD_REPAIR=0, ECO_HOLD_PIN_ROUNDS), where each drives a short wire:
+# the resizer's hold repair put its cells at the start of the pass-through
+# inputs' long wires, and sign-off's setup at SS fell to -241.4 ps (run
+# record top_route_9). Two clock edits go first. The core reset synchronizer's second stage is
 # hung about one trunk buffer higher (ECO_EARLY_CLOCKS): on the rebuilt
 # top's threshold-swapped route it was clocked 50.8 ps after the mean of the
 # clk_core port registers at SS, against 45.5 ps (5% of the period). The
@@ -298,7 +302,7 @@ TOP_ECO_FIX_VARIANT ?= eco_fix
 TOP_ECO_FIX := $(FLOW_BUILD)/mce_top/results/asap7/mce_top/$(TOP_ECO_FIX_VARIANT)
 TOP_ECO_FIX_ARGS = ECO_REROUTE=changed ECO_ITERATIONS=50 ECO_HOLD_MARGIN=5 \
 	ECO_HOLD_BUFFER_PERCENT=5 ECO_HOLD_CELLS="HB1xp67 HB2xp67 HB3xp67 HB4xp67" ECO_HOLD_VT=L \
-	ECO_HOLD_CELLS_ONLY=1 ECO_HOLD_PIN_ROUNDS=2 ECO_CONGESTION_ITERATIONS=10 ECO_ROUTE_END_ITERATION=30 \
+	ECO_HOLD_CELLS_ONLY=1 ECO_HOLD_REPAIR=0 ECO_HOLD_PIN_ROUNDS=3 ECO_HOLD_PIN_BELOW=3 ECO_CONGESTION_ITERATIONS=10 ECO_ROUTE_END_ITERATION=30 \
 	ECO_SLEW_REPAIR=0 ECO_SETUP_ARGS="-skip_buffering -skip_buffer_removal" \
 	ECO_EARLY_CLOCKS="u_core_reset.stage_2?_DFF_PN0_ 25" \
 	ECO_CLOCK_REPEATERS="u_combine.smooth_q?_DFF_P_ BUFx12_ASAP7_75t_L"

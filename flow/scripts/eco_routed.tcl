@@ -236,13 +236,21 @@ if {[env_var_or_empty ECO_REPAIR] ne "0"} {
   if {[env_var_or_empty ECO_HOLD_CELLS_ONLY] eq "1"} {
     set_dont_use [get_lib_cells */BUF*]
   }
-  if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
-                 -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT) -verbose} message]} {
-    # RSZ-0060: the cap was reached; the buffers placed so far stay.
-    if {![string match *RSZ-0060* $message]} {
-      error $message
+  # ECO_HOLD_REPAIR=0 leaves the resizer's hold repair out, so that only the
+  # delay cells at the endpoints' own pins below mend hold. On the rebuilt
+  # top the resizer put HB4xp67 cells where the pass-through inputs' long
+  # wires start, timed without those wires; routed, one drove 20.1 fF with
+  # 232 ps and a slew of 383 ps at SS, and sign-off's setup fell to -241.4 ps
+  # on 347 endpoints (run record top_route_9).
+  if {[env_var_or_empty ECO_HOLD_REPAIR] ne "0"} {
+    if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
+                   -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT) -verbose} message]} {
+      # RSZ-0060: the cap was reached; the buffers placed so far stay.
+      if {![string match *RSZ-0060* $message]} {
+        error $message
+      }
+      puts "ECO: hold repair stopped at its cap of $::env(ECO_HOLD_BUFFER_PERCENT)% more cells"
     }
-    puts "ECO: hold repair stopped at its cap of $::env(ECO_HOLD_BUFFER_PERCENT)% more cells"
   }
   # Endpoints that hold repair leaves (RSZ-0064) get delay cells on their own
   # input pin, one a round, while their setup slack pays for the cell at the
@@ -252,13 +260,19 @@ if {[env_var_or_empty ECO_REPAIR] ne "0"} {
   # cell; the slow corner's are about twice those.
   if {[env_var_or_empty ECO_HOLD_PIN_ROUNDS] ne "" && [info exists ::env(ECO_HOLD_CELLS)]} {
     set hold_cells {HB4xp67 36 HB3xp67 28 HB2xp67 20 HB1xp67 13}
+    # ECO_HOLD_PIN_BELOW (ps, default -0.5): endpoints whose hold slack is
+    # under it get a cell, aimed at ECO_HOLD_MARGIN above zero. Without the
+    # resizer's hold repair ahead of the rounds, it is set near the margin,
+    # since sign-off's fast corner read hold a few picoseconds off the flow's.
+    set pin_below [env_var_or_empty ECO_HOLD_PIN_BELOW]
+    if {$pin_below eq ""} { set pin_below -0.5 }
     set micron [$block getDbUnitsPerMicron]
     for {set round 1} {$round <= $::env(ECO_HOLD_PIN_ROUNDS)} {incr round} {
       # The paths go first: a pin's setup slack is a new search, which frees
       # them.
       set found {}
       foreach path [find_timing_paths -path_delay min -group_path_count 100000 \
-                      -endpoint_path_count 1 -slack_max [expr {-0.5}]] {
+                      -endpoint_path_count 1 -slack_max $pin_below] {
         lappend found [list [get_property $path endpoint] [get_property $path slack]]
       }
       set wanted {}
