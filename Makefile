@@ -257,9 +257,9 @@ TOP_ECO_VT_FROM ?= base
 TOP_ECO_VT_START := $(FLOW_BUILD)/mce_top/results/asap7/mce_top/$(TOP_ECO_VT_FROM)
 TOP_ECO_VT_ARGS = ECO_VT_ROUNDS=4 ECO_VT_HOLD_ROUNDS=4 ECO_VT_SLVT_CAP=30 ECO_VT_SETUP_MARGIN=5
 # The top's hand-off: sign-off, targets and the scan simulation read it.
-# It is the incremental timing ECO on the threshold swaps (variant eco_fix,
-# below).
-TOP_HANDOFF = $(TOP_ECO_FIX)
+# It is the threshold swaps (variant eco_swap) on the incremental timing ECO
+# (variant eco_fix), which starts from these threshold swaps; both below.
+TOP_HANDOFF = $(TOP_ECO_SWAP)
 .PHONY: top-eco-vt
 top-eco-vt: $(TOP_ECO_VT)/6_final.odb
 $(TOP_ECO_VT)/6_final.odb: $(TOP_ECO_VT_START)/6_final.odb flow/scripts/eco_vt.tcl
@@ -325,6 +325,26 @@ $(TOP_ECO_FIX)/6_final.odb: $(TOP_ECO_VT)/6_final.odb flow/scripts/eco_routed.tc
 	  RUN_SCRIPT=$(ROOT)/flow/scripts/eco_routed.tcl RUN_LOG_NAME_STEM=4_9_eco run
 	$(call orfs,mce_top) FLOW_VARIANT=$(TOP_ECO_FIX_VARIANT) NUM_CORES=$(TOP_ECO_ROUTE_CORES) \
 	  do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
+# Threshold swaps on the timing ECO's route (eco_vt.tcl, variant eco_swap),
+# the top's hand-off. On the ECO's route (run record top_route_9) 15
+# pass-through inputs missed setup at SS by up to 41.8 ps behind the delay
+# cells that mend their hold, where legalisation had put a cell up to
+# 14.7 fF of wire away from its register; the swaps speed the RVT and LVT
+# cells of those paths up and take back any that breaks hold.
+TOP_ECO_SWAP := $(FLOW_BUILD)/mce_top/results/asap7/mce_top/eco_swap
+.PHONY: top-eco-swap
+top-eco-swap: $(TOP_ECO_SWAP)/6_final.odb
+$(TOP_ECO_SWAP)/6_final.odb: $(TOP_ECO_FIX)/6_final.odb flow/scripts/eco_vt.tcl
+	rm -rf $(TOP_ECO_SWAP) $(FLOW_BUILD)/mce_top/objects/asap7/mce_top/eco_swap \
+	  $(FLOW_BUILD)/mce_top/logs/asap7/mce_top/eco_swap
+	mkdir -p $(TOP_ECO_SWAP) $(FLOW_BUILD)/mce_top/objects/asap7/mce_top/eco_swap
+	cp -r $(FLOW_BUILD)/mce_top/objects/asap7/mce_top/$(TOP_ECO_FIX_VARIANT)/. $(FLOW_BUILD)/mce_top/objects/asap7/mce_top/eco_swap/
+	cp $(TOP_ECO_FIX)/*.sdc $(TOP_ECO_FIX)/clock_period.txt $(TOP_ECO_SWAP)/
+	$(call orfs,mce_top) FLOW_VARIANT=eco_swap NUM_CORES=4 ECO_DB=$(TOP_ECO_FIX)/6_final.odb \
+	  ECO_SPEF=$(TOP_ECO_FIX)/6_final.spef $(TOP_ECO_VT_ARGS) \
+	  RUN_SCRIPT=$(ROOT)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=5_9_eco_vt run
+	$(call orfs,mce_top) FLOW_VARIANT=eco_swap NUM_CORES=4 do-finish do-gds
 
 # The committed grid on the base's floorplan (variant grid), for the M8 and
 # M9 straps that the ECO puts on the routed top (flow/grid_mesh.py) and for
@@ -424,7 +444,7 @@ top-gds: slice-gds
 	$(MAKE) --no-print-directory top-route
 	$(call orfs,mce_top) do-finish do-gds
 
-signoff: top-gds top-eco-fix
+signoff: top-gds top-eco-swap
 	status=0; \
 	signoff run signoff/mce_slice.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	signoff run signoff/mce_top.toml -j $(SIGNOFF_CORES) --record || status=1; \

@@ -314,7 +314,7 @@ if {[env_var_or_empty ECO_REPAIR] ne "0"} {
         }
         incr added
       }
-      puts "ECO hold round $round: [llength $wanted] endpoints under 0, $added delay cells, $skipped without room in setup"
+      puts "ECO hold round $round: [llength $wanted] endpoints under $pin_below ps, $added delay cells, $skipped without room in setup"
       report_worst_slack -min
       if {!$added} break
     }
