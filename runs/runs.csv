@@ -132,3 +132,10 @@ top_route_8,mce_top,routed,3.2,0,,0,1,,"threshold swaps on the routed base (eco_
 top_route_8,mce_top,sign-off,3.2,0,117,,1,11031,"hand-off (eco_vt from base); SIGNOFF FAIL on IR VSS 2.15%; open hold FF -7.2 ps, shift hold -569.8 ps, slew 214 pins, clocks, routing, levels"
 slice_route_5,mce_slice,routed,6.0,0,0,0,,,"late clocks and slew sizing on eco_fix (eco_skew, c64fef2), timing-only sign-off; two late-clock nets unrouted; slew 4 pins"
 slice_route_5,mce_slice,sign-off,8.1,0,0,0,0,6909,"eco_skew again (5f6bdfe), hand-off; SIGNOFF PASS; hold +1.6 ps FF; no slew pin over"
+top_route_9,mce_top,placement,41.8,0,,,,,"synthesized again from the same RTL (61,418 cells); grid with one more M5 pair inside each spine row edge facing a slice"
+top_route_9,mce_top,global route,-0.1,0,0,0,,,after repair; hold +6.8 ps; hold margin 10 ps (20 ps failed legalisation)
+top_route_9,mce_top,routed,3.0,0,,0,1,,"threshold swaps on the routed base (eco_vt), ORFS extraction, hold -11.8 ps; one M4 marker"
+top_route_9,mce_top,sign-off,,,109,,1,,"eco_vt, setup passing; full run stopped before DRC and levels; hold FF -11.0 ps; clocks port skew 50.8 ps, clock-pin slew 92.5 ps; IR VSS 1.59%"
+top_route_9,mce_top,sign-off,-241.4,-32.6,0,,1,,"timing ECO with the resizer's hold repair (eco_fix, 640c092), timing checks only; hold cells at the input wires' start"
+top_route_9,mce_top,sign-off,-41.8,-0.21,0,,1,,"timing ECO with hold cells at the endpoints' pins and two clock edits (eco_fix, f302b8b), timing checks only; clocks pass"
+top_route_9,mce_top,sign-off,1.5,0,0,,1,11128,"threshold swaps on the ECO (eco_swap), hand-off; SIGNOFF FAIL on IR VSS 2.05%; open slew 332 pins, routing; levels pass"

@@ -18,16 +18,16 @@ mce_top,angle_cycles_margin,65
 mce_top,bench_angle_cycles,1294
 mce_top,bench_lanes,1
 mce_top,bench_loop_cycles,33
-mce_top,cell_area_um2,11031.3
+mce_top,cell_area_um2,11127.7
 mce_top,core_area_um2,147081
 mce_top,die_area_um2,150524
-mce_top,excepted_endpoints,254
-mce_top,exceptions,10
-mce_top,hold_slack_ns,-0.569753
+mce_top,excepted_endpoints,10947
+mce_top,exceptions,12
+mce_top,hold_slack_ns,0.001558
 mce_top,max_delays_ns,0.9
 mce_top,period_ns,0.909
-mce_top,power_mw,35.3562
-mce_top,setup_slack_ns,0.003223
+mce_top,power_mw,208.128
+mce_top,setup_slack_ns,0.001458
 mce_top,synth_cells,61418
 mce_top,timed_endpoints,55956
-mce_top,wire_length_um,743592
+mce_top,wire_length_um,777736

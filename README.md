@@ -9,13 +9,13 @@ streams the mean out. The top holds four copies of the hardened partition
 32-bit AHB-Lite register file and the output buffer. The target is ASAP7 at
 1.1 GHz (SS, 0.63 V, 100 C), with 22 SRAM macros.
 
-![Routed slice: input buffers, accumulators and the 64x256 along the south edge, ports on the east edge](runs/slice_route_4.png)
+![Routed slice: input buffers, accumulators and the 64x256 along the south edge, ports on the east edge](runs/slice_route_5.png)
 
-The routed slice of run `slice_route_4` (ports on the east edge, facing the spine).
+The routed slice of run `slice_route_5` (ports on the east edge, facing the spine).
 
-![Routed top: four slices round the spine, the output buffer memories at its south end, the row channel between the slice rows](runs/top_route_8.png)
+![Routed top: four slices round the spine, the output buffer memories at its south end, the row channel between the slice rows](runs/top_route_9.png)
 
-The routed top of run `top_route_8`.
+The routed top of run `top_route_9`.
 
 The design is described in `doc/`: the specification (data flow, arithmetic,
 schedule, resets, floorplan and clocking), the interface (ports, registers,
@@ -23,10 +23,13 @@ collisions), the verification plan and the design review.
 
 ## Status
 
-The design is not signed off. Both levels were built again from the RTL in
-`rtl/` (last RTL change at commit 723b60b, the AHB slave's hold flag) with
-the committed flow, and both have had a full `signoff run` with
-`--record`. The die outline is 475.17 x 316.78 um (3:2). Timing is at
+The slice is signed off: its full `signoff run` with `--record` on the
+hand-off says SIGNOFF PASS (run record `slice_route_5`). The top is not
+signed off: its full run says SIGNOFF FAIL on the static IR drop on VSS
+(2.05% against 2%), and it is open on slew and on one router marker (run
+record `top_route_9`). Both levels were built from the RTL in `rtl/`
+(last RTL change at commit 723b60b, the AHB slave's hold flag) with the
+committed flow. The die outline is 475.17 x 316.78 um (3:2). Timing is at
 1.1 GHz at the SS corner, with scan flops, clock gates, 5% OCV and the
 specified uncertainty.
 
@@ -45,90 +48,86 @@ constraints:
 - `hresetn` is released synchronously to `hclk`, as AHB-Lite has it, and
   its release is timed as an `hclk` input with the bus's 1.1 ns budget, so
   no flop samples an untimed release and no crossing waiver covers it.
-- `scan_en` is timed at every SE pin in the shift mode, where it switches:
-  the slice gives it 60% of the 10 ns cycle like every input, and the top
-  drives both clock pins from one shift clock and gives it the locked
-  2.0 ns. The functional mode holds it at 0, as the SoC's test controller
-  does.
+- `scan_en` is timed at every SE pin in the shift mode, where it switches.
+  The slice gives it 60% of the 10 ns cycle like every input. The top has
+  two shift clocks from one tester waveform, `shift_core` on `clk_core`
+  and `shift_hclk` on `hclk`, and gives `scan_en` the locked 2.0 ns against
+  each; hold between the two trees is not timed in shift, since a capture
+  pulses one clock pin at a time (integration notes, Scan). The functional
+  mode holds `scan_en` at 0, as the SoC's test controller does.
 
-Synthesis now maps against a delay target (`flow/scripts/synth_delay.tcl`,
+Synthesis maps against a delay target (`flow/scripts/synth_delay.tcl`,
 550 ps): the flow's ABC script had none, and its area recovery had turned
-the slice's and the top's adders into ripple chains (slice setup at global
-routing -152.7 ps before, -32.3 ps after; run record `slice_route_4`).
+the slice's and the top's adders into ripple chains (run record
+`slice_route_4`).
 
-The slice's hand-off is the incremental timing ECO on its routed,
-threshold-swapped database (`make slice-eco-fix`, variant `eco_fix`, run
-record `slice_route_4`). Its full `signoff run` with `--record` is OPEN: 25 checks pass, among them
-function (bench, gatesim, coverage 100% and 100%, mutants), equivalence, the
-RTL match, crossings, routing, DRC, the LVS trace, power (42.64 mW), IR drop
-(0.26% VDD, 0.49% VSS) and now the clocks (port skew 17.6 ps against
-45.5 ps, registers 274.3 ps after the pin). It misses setup by 37.6 ps at SS
-on six endpoints, hold by 8.3 ps at FF on one, and slew on 33 pins.
+The slice's hand-off (`make slice-eco-skew`, variant `eco_skew`) is an
+incremental ECO on its routed, threshold-swapped and repaired database:
+seven capture registers of the apply unit's adder are clocked 22 to 55 ps
+later through delay cells (`flow/mce_slice/late_clocks.tsv`), and the
+drivers of pins over the slew limit are sized up. Its sign-off passes every
+check: setup +8.1 ps and hold +1.6 ps, no slew pin over, clocks, power
+(42.65 mW), IR drop (0.26% VDD, 0.49% VSS), function (bench, gatesim,
+coverage 100% and 100%, mutants 26 of 30 and 18 of 20), equivalence, the
+RTL match, crossings, routing, DRC and the LVS trace.
 
-The top's hand-off is the threshold swaps on its routed base (`make
-top-eco-vt`, variant `eco_vt`, run record `top_route_8`), built on the
-rebuilt slice's views. Its full `signoff run` with
-`--record` is FAIL: 23 checks pass, among them function (bench, gatesim,
-coverage, mutants 30 of 30 and 20 of 20), equivalence, the RTL match,
-crossings (`hresetn` is now an `hclk` input, and only `rst_core_n` is
-listed as asynchronous), the constraint checks, LVS trace, DRC and power
-(35.36 mW). Setup passes at every corner in both modes. It fails the
-static IR drop on VSS (2.15% against 2%, at the clock trunk near the north
-edge; VDD 1.82%), which had no open row when it ran and has one now, and
-it is open on hold, slew, clocks, routing (one M4 marker) and levels (the
-slice's run was judged in a build folder of its own, so the top's run
-found no run of the slice on this GDS).
+The top was built again on the grid with one more M5 pair inside each edge
+of the spine's rows that faces a slice. Its hand-off (`make top-eco-swap`,
+variant `eco_swap`) is threshold swaps on an incremental timing ECO
+(`make top-eco-fix`, variant `eco_fix`) on the threshold swaps of its
+routed base (`make top-eco-vt`). The timing ECO hangs the core reset
+synchronizer's second stage one trunk buffer higher (port skew), puts a
+clock buffer halfway along the smoothing select's 92 um clock wire
+(clock-pin slew), and mends hold with delay cells at the endpoints' own
+pins. The threshold swaps after it speed up 15 pass-through inputs whose
+new delay cells had cost setup. Its full `signoff run` with `--record` is
+FAIL: 26 checks pass, among them setup (+1.5 ps at SS) and hold (+1.6 ps
+at FF) in both modes, the clocks, levels (on the slice's passing run),
+function (bench, gatesim, coverage, mutants 30 of 30 and 20 of 20),
+equivalence, crossings, DRC and the LVS trace. The static drop on VSS
+misses by 0.05% (2.05%), slew misses on 332 pins behind the pass-through's
+hop, and one M4 marker is left.
 
 Scripts of earlier passes that this build does not use stay in the tree,
 outside the build and CI: `make top-eco-repair` (the whole top routed
 again after a timing ECO, last run at commit bcea98f, run record
-`top_eco_8`), `make top-eco-fix` (the top's incremental ECO, commit
-0b1dc63, `top_eco_9`), `flow/grid_mesh.py` (the M8 and M9 exchange of the
-seventh pass, `top_eco_7`) and `make slice-eco` (the whole slice routed
-again after its timing ECO, which lost 29 ps of setup on this build).
+`top_eco_8`), `flow/grid_mesh.py` (the M8 and M9 exchange of the seventh
+pass, `top_eco_7`), `make slice-eco` (the whole slice routed again after
+its timing ECO, which lost 29 ps of setup on `slice_route_4`).
 
 The open items and their figures stand in `signoff/pending`. What still
 misses and why:
 
-- The slice's last setup and hold misses: -37.6 ps at SS on six endpoints
-  of the apply unit's stored-plus-rotated adder (27 cells, nearly all
-  SLVT already) and -8.3 ps of hold at FF on one endpoint. The incremental
-  ECO's estimate before it routed its 1,233 nets read +4.0 ps and +1.9 ps;
-  extracted, the new routes cost setup again. Slew misses on 33 pins at SS
-  (worst 363.5 ps), not analysed.
+- The top's static IR drop on VSS: 2.05% (14.4 mV against 14 mV) in the
+  west edge strip (x 9.8 um, y 236.5 um), among the pass-through's input
+  registers and the delay cells that the timing ECO put at them (33 of
+  1,081 cells within 6 um and 10 um of the point). The threshold swaps
+  before the ECO read 1.59%. Its row was added after the run.
+- The top's slew: 332 pins over 320 ps at SS, the worst on the
+  pass-through's output registers behind the hop (735.6 ps). Each hop net
+  runs about 259 um on M6 across a whole slice (about 7.8 kOhm, 53 fF)
+  from a BUFx16f in the spine, and no repeater can stand over a slice: the
+  hop needs a feedthrough in the slice or a route round it.
+- The top's routing: one M4 spacing marker at the edge of an output buffer
+  memory, left by every pass.
 - The slice's floorplan targets. The smaller netlist of the delay-target
   synthesis starts the slice at 50.32% (target 51 +/- 0.5%), and the
   placement leaves a strip 56.1 um tall above `u_buf_0` without a cell
   (channels at most 12 um). CI holds the floorplan check to exactly these
   two findings (`flow/mce_slice/floorplan_misses.txt`).
-- The top's hold: -7.2 ps at FF on 117 endpoints (0.23 ns in all), the
-  pass-through's first stage behind its input budget and scan paths in the
-  output buffer, and -3.3 ps at SS on four.
-- The top's shift mode. One shift clock now drives both trees, so that
-  `scan_en` is timed at every SE pin, and it also times the paths between
-  the `hclk` and `clk_core` trees as synchronous: the `hclk` tree arrives
-  hundreds of picoseconds earlier, and hold misses by up to 569.8 ps on 24
-  such endpoints at SS (477 at FF, among them the `hclk` to `clk_core`
-  synchronizers' first stages) and by 418.5 ps on 27 `hclk` outputs, whose
-  budget counts from the mean arrival of both trees. Two shift clocks would
-  need a bound of a whole shift cycle on `scan_en`'s crossing, above the
-  0.9 ns that the limits allow a `set_max_delay`.
-- The top's slew: 214 pins over 320 ps at SS, the worst on the
-  pass-through's output registers behind the hop (753.1 ps), not analysed.
-- The top's static IR drop on VSS, 2.15% at the clock trunk near the north
-  edge, not analysed.
-- The top's routing: one M4 spacing marker at the edge of an output buffer
-  memory, left by every pass.
-- Flat timing across the hierarchy (`make flat-sta`) and the scan shift
-  simulation were not run on the rebuilt levels.
+- Flat timing (`make flat-sta`, own check, run record `top_route_9`):
+  setup -8.2 ps at SS on pass-through inputs, whose budgets count from the
+  mean arrival of every register once the slices are flat, and hold
+  -7.1 ps at FF across the top-to-slice boundary, which the slice's views
+  time a few picoseconds better. The shift mode at SS passes.
 - Size. The statement of work estimates 26,000 cells a slice, 16,000 for
-  the top and about 120,000 placed cells for the engine. The syntheses now
-  give 42,622 cells a slice and 61,424 for the top itself (four CORDIC
+  the top and about 120,000 placed cells for the engine. Sign-off counts
+  42,617 synthesized cells a slice and 61,418 for the top itself (four CORDIC
   lanes, 42-bit smoothing, the 512-bit pass-through and the eight-beat
-  output FIFO), and the planned sizes are 44,000 and 71,000. Routed, the engine holds 75,112 + 4 x 49,089 = 271,468 cells
-  (`top_route_8`, `slice_route_4`).
-  Repair buffers, hold cells and the clock trees come on top of the
-  synthesized counts. Nothing is padded or cut for a count.
+  output FIFO), and the planned sizes are 44,000 and 71,000. Routed, the
+  engine holds 75,992 + 4 x 49,123 = 272,484 cells (`top_route_9`,
+  `slice_route_5`). Repair buffers, hold cells and the clock trees come on
+  top of the synthesized counts. Nothing is padded or cut for a count.
 - The stage budget of 700 ps of logic was not measured on this build; the
   delay target of synthesis is derived from it.
 - Four faults of the RTL batch's review are open: 19, 21, 24 and 25
@@ -142,22 +141,22 @@ misses and why:
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock at SS, slice | 909 ps | setup -37.6 ps on 6 endpoints (0.10 ns), hold +5.3 ps at SS, -8.3 ps at FF on one | `slice_route_4` sign-off |
-| clock at SS, top | 909 ps | setup +3.2 ps (all corners pass), hold -3.3 ps at SS, -7.2 ps at FF on 117 endpoints; shift hold open (see above) | `top_route_8` sign-off |
+| clock at SS, slice | 909 ps | setup +8.1 ps, hold +14.3 ps at SS and +1.6 ps at FF | `slice_route_5` sign-off |
+| clock at SS, top | 909 ps | setup +1.5 ps, hold +11.6 ps at SS and +1.6 ps at FF, both modes | `top_route_9` sign-off |
 | angle period | at most 1,103 + 256/LANES = 1,359 | 1,294 cycles (LANES = 1) | bench `test=workload` |
 | displacement loop | at most 36 cycles | 33 cycles | bench `test=workload` |
-| slice cells | planned 44,000 (statement 26,000) | 42,622 after synthesis, 42,683 with scan, 49,089 routed | `slice_route_4` |
-| top cells | planned 71,000, limit 142,000 (statement 16,000) | 61,424 after synthesis, 75,112 routed | `top_route_8` |
-| engine cells | about 120,000 placed | 271,468 routed (top and four slices) | `top_route_8`, `slice_route_4` |
-| slice start utilisation | 51% | 50.32% (miss) | `slice_route_4` |
+| slice cells | planned 44,000 (statement 26,000) | 42,617 after synthesis, 42,683 with scan, 49,123 routed | `slice_route_5` |
+| top cells | planned 71,000, limit 142,000 (statement 16,000) | 61,418 after synthesis, 75,992 routed | `top_route_9` |
+| engine cells | about 120,000 placed | 272,484 routed (top and four slices) | `top_route_9`, `slice_route_5` |
+| slice start utilisation | 51% | 50.32% (miss) | `slice_route_5` |
 | outline | 3:2 | 475.17 x 316.78 um | `top_route_5` |
-| SLVT share | at most 35% | 16.5% slice, 11.0% top (routed) | `slice_route_4`, `top_route_8` |
-| static IR drop, slice | 1.0% | 0.26% VDD, 0.49% VSS | `slice_route_4` sign-off |
-| static IR drop, top | 2.0% | 1.82% VDD, 2.15% VSS (miss) | `top_route_8` sign-off |
+| SLVT share | at most 35% | 16.5% slice, 11.0% top (routed) | `slice_route_5`, `top_route_9` |
+| static IR drop, slice | 1.0% | 0.26% VDD, 0.49% VSS | `slice_route_5` sign-off |
+| static IR drop, top | 2.0% | 1.51% VDD, 2.05% VSS (miss) | `top_route_9` sign-off |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `make ci` |
-| mutants caught | 26 of 30, 14 of 20 | slice 26 and 18, top 30 and 20 | `slice_route_4` sign-off, `make ci` |
-| DRC, LVS trace, slice | sign-off | pass | `slice_route_4` sign-off |
-| DRC, LVS trace, top | sign-off | pass; one router marker left (open under routing) | `top_route_8` sign-off |
+| mutants caught | 26 of 30, 14 of 20 | slice 26 and 18, top 30 and 20 | `slice_route_5` and `top_route_9` sign-off |
+| DRC, LVS trace, slice | sign-off | pass | `slice_route_5` sign-off |
+| DRC, LVS trace, top | sign-off | pass; one router marker left (open under routing) | `top_route_9` sign-off |
 
 The figures come from the run records in `runs/` at the commit that added
 them; `runs/runs.csv` lists every run and `runs/signoff.csv` the figures of
@@ -207,16 +206,16 @@ extracted parasitics and routes it again on the committed grid
 (`flow/scripts/eco_routed.tcl`, `flow/grid_mesh.py --whole`), and `make
 top-eco-vt` and `make slice-eco-vt` swap thresholds on a routed database
 (`flow/scripts/eco_vt.tcl`), from the routed base unless
-`TOP_ECO_VT_FROM` or `SLICE_ECO_VT_FROM` names another variant. `make
-slice-eco-fix` repairs the swapped slice in the router's incremental mode.
-`make signoff` runs them after the routed levels; `make top-eco-vt` and
-`make slice-eco-fix` give the hand-offs (run records `top_route_8`,
-`slice_route_4`).
-`make top-eco-fix` repairs the top's hand-off in the router's incremental
-mode: only the nets whose pins changed are routed again, with the nets
-that `flow/edge_pins.py` lists (wires that meet a pin in a router box
-without its access points, where the router otherwise stops on DRT-1231)
-and the global routes kept on the database (`flow/db_guides.py`); its
-result is not a hand-off (run record `top_eco_9`).
+`TOP_ECO_VT_FROM` or `SLICE_ECO_VT_FROM` names another variant.
+`make signoff` runs them after the routed levels. The hand-offs come from
+`make slice-eco-skew` (late clocks and slew sizing on the slice's
+incremental ECO, run record `slice_route_5`) and `make top-eco-swap`
+(threshold swaps on the top's incremental ECO, `top_route_9`).
+`make slice-eco-fix` and `make top-eco-fix` repair a routed level in the
+router's incremental mode: only the nets whose pins changed are routed
+again, with the nets that `flow/edge_pins.py` lists (wires that meet a pin
+in a router box without its access points, where the router otherwise
+stops on DRT-1231) and the global routes kept on the database
+(`flow/db_guides.py`).
 `make top-clock-derate` reports the share of the clock paths' derate in a
 routed level's worst slacks.
