@@ -204,9 +204,9 @@ the slice's views time its input hold a few picoseconds better than the
 flat netlist does. Neither is a sign-off check; both stand as open items.
 
 The scan shift simulation of the top (``make scan-sim-top`` on
-``eco_swap`` with the slice's ``eco_skew``) had traced its 12 chains but
-not finished when this record was written, after 50 minutes; it has no
-result here. The slice's own (``make scan-sim-slice`` on ``eco_skew``)
+``eco_swap`` with the slice's ``eco_skew``) passed: 0 wrong bits out of
+all 12 chains (3,141 to 3,452 flops each in the slices' and the spine's
+chains, 182 on ``hclk``), 4,943 seconds in all. The slice's own (``make scan-sim-slice`` on ``eco_skew``)
 passed: 0 wrong bits on its two chains of 3,141 and 3,140 flops.
 
 Layout

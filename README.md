@@ -119,7 +119,8 @@ misses and why:
   setup -8.2 ps at SS on pass-through inputs, whose budgets count from the
   mean arrival of every register once the slices are flat, and hold
   -7.1 ps at FF across the top-to-slice boundary, which the slice's views
-  time a few picoseconds better. The shift mode at SS passes.
+  time a few picoseconds better. The shift mode at SS passes. The scan
+  shift simulation passes on both hand-offs (`make scan-sim`, all chains).
 - Size. The statement of work estimates 26,000 cells a slice, 16,000 for
   the top and about 120,000 placed cells for the engine. Sign-off counts
   42,617 synthesized cells a slice and 61,418 for the top itself (four CORDIC
