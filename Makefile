@@ -346,6 +346,39 @@ $(TOP_ECO_SWAP)/6_final.odb: $(TOP_ECO_FIX)/6_final.odb flow/scripts/eco_vt.tcl
 	  RUN_SCRIPT=$(ROOT)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=5_9_eco_vt run
 	$(call orfs,mce_top) FLOW_VARIANT=eco_swap NUM_CORES=4 do-finish do-gds
 
+# Extra M6 pairs in the west strip on the threshold swaps' route
+# (flow/grid_strips.py, variant eco_grid), the top's hand-off. On the
+# threshold swaps (run record top_route_9) the static drop on VSS peaked at
+# 14.4 mV (2.05%) in the west strip, where the pass-through's input repeaters
+# draw their current along the M5 straps to M6 pairs 10.8 um apart; the east
+# strip read 7.0 mV. The copies halve that run, and the signal nets that they
+# meet are routed again by the incremental route without any cell change
+# (eco_routed.tcl with ECO_REPAIR=0).
+TOP_ECO_GRID := $(FLOW_BUILD)/mce_top/results/asap7/mce_top/eco_grid
+TOP_GRID_STRIPS ?= west
+.PHONY: top-eco-grid
+top-eco-grid: $(TOP_ECO_GRID)/6_final.odb
+$(TOP_ECO_GRID)/6_final.odb: $(TOP_ECO_SWAP)/6_final.odb flow/grid_strips.py flow/scripts/eco_routed.tcl \
+	  flow/edge_pins.py flow/db_guides.py
+	rm -rf $(TOP_ECO_GRID) $(FLOW_BUILD)/mce_top/objects/asap7/mce_top/eco_grid \
+	  $(FLOW_BUILD)/mce_top/logs/asap7/mce_top/eco_grid
+	mkdir -p $(TOP_ECO_GRID) $(FLOW_BUILD)/mce_top/objects/asap7/mce_top/eco_grid
+	cp -r $(FLOW_BUILD)/mce_top/objects/asap7/mce_top/eco_swap/. $(FLOW_BUILD)/mce_top/objects/asap7/mce_top/eco_grid/
+	cp $(TOP_ECO_SWAP)/*.sdc $(TOP_ECO_SWAP)/clock_period.txt $(TOP_ECO_GRID)/
+	openroad -exit -no_init -python $(ROOT)/flow/grid_strips.py $(TOP_ECO_SWAP)/6_final.odb \
+	  $(TOP_ECO_GRID)/grid.odb $(TOP_ECO_GRID)/grid_nets.txt $(TOP_GRID_STRIPS)
+	openroad -exit -no_init -python $(ROOT)/flow/edge_pins.py $(TOP_ECO_GRID)/grid.odb \
+	  $(TOP_ECO_GRID)/edge_nets.txt
+	cat $(TOP_ECO_GRID)/grid_nets.txt $(TOP_ECO_GRID)/edge_nets.txt > $(TOP_ECO_GRID)/reroute_nets.txt
+	openroad -exit -no_init -python $(ROOT)/flow/db_guides.py $(TOP_ECO_SWAP)/6_final.odb \
+	  $(TOP_ECO_GRID)/route_kept.guide
+	$(call orfs,mce_top) FLOW_VARIANT=eco_grid NUM_CORES=$(TOP_ECO_ROUTE_CORES) ECO_DB=$(TOP_ECO_GRID)/grid.odb \
+	  ECO_SPEF=$(TOP_ECO_SWAP)/6_final.spef ECO_GUIDES=$(TOP_ECO_GRID)/route_kept.guide \
+	  ECO_REROUTE_NETS=$(TOP_ECO_GRID)/reroute_nets.txt ECO_REPAIR=0 ECO_CONGESTION_ITERATIONS=10 \
+	  ECO_ROUTE_END_ITERATION=30 RUN_SCRIPT=$(ROOT)/flow/scripts/eco_routed.tcl RUN_LOG_NAME_STEM=5_9_eco_grid run
+	$(call orfs,mce_top) FLOW_VARIANT=eco_grid NUM_CORES=$(TOP_ECO_ROUTE_CORES) \
+	  do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
 # The committed grid on the base's floorplan (variant grid), for the M8 and
 # M9 straps that the ECO puts on the routed top (flow/grid_mesh.py) and for
 # the bump positions: the seventh pass was routed on M9 straps 6.0 um wide,
