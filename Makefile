@@ -257,9 +257,10 @@ TOP_ECO_VT_FROM ?= base
 TOP_ECO_VT_START := $(FLOW_BUILD)/mce_top/results/asap7/mce_top/$(TOP_ECO_VT_FROM)
 TOP_ECO_VT_ARGS = ECO_VT_ROUNDS=4 ECO_VT_HOLD_ROUNDS=4 ECO_VT_SLVT_CAP=30 ECO_VT_SETUP_MARGIN=5
 # The top's hand-off: sign-off, targets and the scan simulation read it.
-# It is the threshold swaps (variant eco_swap) on the incremental timing ECO
-# (variant eco_fix), which starts from these threshold swaps; both below.
-TOP_HANDOFF = $(TOP_ECO_SWAP)
+# It is the west strip's extra M6 pairs (variant eco_grid) on the threshold
+# swaps (variant eco_swap) on the incremental timing ECO (variant eco_fix),
+# which starts from these threshold swaps; all three below.
+TOP_HANDOFF = $(TOP_ECO_GRID)
 .PHONY: top-eco-vt
 top-eco-vt: $(TOP_ECO_VT)/6_final.odb
 $(TOP_ECO_VT)/6_final.odb: $(TOP_ECO_VT_START)/6_final.odb flow/scripts/eco_vt.tcl
@@ -477,7 +478,7 @@ top-gds: slice-gds
 	$(MAKE) --no-print-directory top-route
 	$(call orfs,mce_top) do-finish do-gds
 
-signoff: top-gds top-eco-swap
+signoff: top-gds top-eco-grid
 	status=0; \
 	signoff run signoff/mce_slice.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	signoff run signoff/mce_top.toml -j $(SIGNOFF_CORES) --record || status=1; \

@@ -9,8 +9,8 @@ slice = "build/flow/mce_slice"
 
 [files]
 synth = "build/flow/mce_top/results/asap7/mce_top/base/1_2_yosys.v"
-odb = "build/flow/mce_top/results/asap7/mce_top/eco_swap/6_final.odb"
-gds = "build/flow/mce_top/results/asap7/mce_top/eco_swap/6_final.gds"
+odb = "build/flow/mce_top/results/asap7/mce_top/eco_grid/6_final.odb"
+gds = "build/flow/mce_top/results/asap7/mce_top/eco_grid/6_final.gds"
 
 [[mode]]
 name = "func"
