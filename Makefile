@@ -178,7 +178,7 @@ slice-early:
 # Top
 # Its netlist needs only the slice's RTL. From the database on, the slice is
 # the placed block's abstract.
-.PHONY: top-netlist top-synth top-floorplan top-place top-check top-image top-early
+.PHONY: top-netlist top-synth top-floorplan top-place top-check top-image top-handoff-image top-early
 top: top-place
 top-netlist:
 	$(call orfs,mce_top) $(call results,mce_top)/1_2_yosys.v
@@ -415,6 +415,17 @@ top-check:
 
 top-image:
 	$(call picture,mce_top,3_place.odb,runs/top_place.png)
+
+# Pictures of the top's hand-off for its run record: the whole block, and
+# the west strip's grid (M5 to M7 with the supply nets).
+top-handoff-image:
+	mkdir -p $(FLOW_BUILD)/images
+	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(TOP_HANDOFF)/6_final.odb IMAGE_PNG=$(FLOW_BUILD)/images/top_route_10.png \
+	  openroad -exit -no_init $(ROOT)/flow/scripts/save_image.tcl
+	convert $(FLOW_BUILD)/images/top_route_10.png -resize 640x -colors 16 runs/top_route_10.png
+	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(TOP_HANDOFF)/6_final.odb IMAGE_PNG=$(FLOW_BUILD)/images/top_route_10_strip.png \
+	  IMAGE_AREA="0 200 40 260" IMAGE_LAYERS="M5 M6 M7" openroad -exit -no_init $(ROOT)/flow/scripts/save_image.tcl
+	convert $(FLOW_BUILD)/images/top_route_10_strip.png -resize 480x -colors 16 runs/top_route_10_strip.png
 
 top-early:
 	signoff run signoff/mce_top.toml --early $(call results,mce_top)/3_place.odb \
