@@ -754,7 +754,12 @@ pair stands 1.3 um inside its right edge, so that the edge strip's port
 registers are no more than about 3 um from an M5 strap on either side, and
 one more pair stands 0.3 um inside each edge of the spine's rows that faces
 a slice, where the clock trunk's buffers line the rows' ends and would
-otherwise draw their current up to 4 um along the M1 and M2 rails. The 3%
+otherwise draw their current up to 4 um along the M1 and M2 rails. In the
+west edge strip, where the pass-through's input repeaters and registers
+draw about 0.9 mW in each 20 um of height, the M6 pairs stand every 5.4 um
+instead of 10.8 um, so that the strip's current runs at most 2.7 um along
+its 0.12 um M5 straps; they are added on the routed top by the grid ECO.
+The 3%
 static drop is shared: 1.0% inside a slice, 2.0% from the top's feed points to
 the slice pins. The top is fed at bump positions, 50 um apart on each rail.
 

@@ -253,8 +253,9 @@ compares the chains with the stitching log. It then shifts a pattern 64 bits
 longer than each chain through it in Icarus, with the kit's cell models and
 ``scan_en`` and ``scan_mode`` at 1, and checks every bit out with the
 chain's inversion (SDFH has only QN, so every stage inverts). At the top the
-slices' chains are traced through the slice netlist. On the routed slice it
-found two chains of 3,109 flops, both inverting, with no wrong bit.
+slices' chains are traced through the slice netlist. On the slice's
+hand-off (variant ``eco_skew``, run record ``top_route_9``) it found two chains, of 3,141 flops
+(inverting) and 3,140 flops (not inverting), with no wrong bit.
 
 ``make xcheck`` runs a four-state simulation of the RTL in Icarus. Both
 resets are held for exactly their minimum length from an unknown start, and
@@ -283,9 +284,11 @@ top    control  20                   20
 =====  =======  ===================  ===================
 
 On the RTL of commit 723b60b (the AHB slave's hold flag) with the bench of
-commit 2a77d66, the top's draw catches 30 of 30 and 20 of 20, and the
-slice's keeps 26 and 18 with the same survivors. The change to the AHB slave
-changed the top's draw, and the top survivor below was not drawn in it.
+commit 2a77d66, the slice's draw keeps 26 and 18 with the same survivors.
+The top's full sign-off of run ``top_route_9`` caught 30 of 30 and 20 of
+20, without the top survivor below in its draw; that of run
+``top_route_10``, on the same RTL and bench, drew it again and caught 29 of
+30 and 20 of 20.
 
 The memory port rule now catches the ``u_lowres`` write enable stuck at 1,
 which survived before (slice mutant 6, failed in ``test=ahb,seed=2`` with

@@ -139,3 +139,5 @@ top_route_9,mce_top,sign-off,,,109,,1,,"eco_vt, setup passing; full run stopped 
 top_route_9,mce_top,sign-off,-241.4,-32.6,0,,1,,"timing ECO with the resizer's hold repair (eco_fix, 640c092), timing checks only; hold cells at the input wires' start"
 top_route_9,mce_top,sign-off,-41.8,-0.21,0,,1,,"timing ECO with hold cells at the endpoints' pins and two clock edits (eco_fix, f302b8b), timing checks only; clocks pass"
 top_route_9,mce_top,sign-off,1.5,0,0,,1,11128,"threshold swaps on the ECO (eco_swap), hand-off; SIGNOFF FAIL on IR VSS 2.05%; open slew 332 pins, routing; levels pass"
+top_route_10,mce_top,routed,,,,0,1,,"grid ECO: west strip's M6 pairs copied half a pitch higher, 1,721 nets routed again incrementally (eco_grid, 501c2d6); no cell changed; one M4 marker"
+top_route_10,mce_top,sign-off,2.4,0,0,,1,11128,"eco_grid, hand-off; SIGNOFF OPEN: IR VSS 1.66% VDD 1.51% pass; hold FF +0.9 ps; open slew 340 pins, routing; levels pass; mutants 29 and 20"

@@ -23,11 +23,11 @@ mce_top,core_area_um2,147081
 mce_top,die_area_um2,150524
 mce_top,excepted_endpoints,10947
 mce_top,exceptions,12
-mce_top,hold_slack_ns,0.001558
+mce_top,hold_slack_ns,0.000869
 mce_top,max_delays_ns,0.9
 mce_top,period_ns,0.909
-mce_top,power_mw,208.128
-mce_top,setup_slack_ns,0.001458
+mce_top,power_mw,208.129
+mce_top,setup_slack_ns,0.002379
 mce_top,synth_cells,61418
 mce_top,timed_endpoints,55956
-mce_top,wire_length_um,777736
+mce_top,wire_length_um,777750

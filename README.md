@@ -13,9 +13,9 @@ streams the mean out. The top holds four copies of the hardened partition
 
 The routed slice of run `slice_route_5` (ports on the east edge, facing the spine).
 
-![Routed top: four slices round the spine, the output buffer memories at its south end, the row channel between the slice rows](runs/top_route_9.png)
+![Routed top: four slices round the spine, the output buffer memories at its south end, the row channel between the slice rows](runs/top_route_10.png)
 
-The routed top of run `top_route_9`.
+The routed top of run `top_route_10`.
 
 The design is described in `doc/`: the specification (data flow, arithmetic,
 schedule, resets, floorplan and clocking), the interface (ports, registers,
@@ -25,10 +25,10 @@ collisions), the verification plan and the design review.
 
 The slice is signed off: its full `signoff run` with `--record` on the
 hand-off says SIGNOFF PASS (run record `slice_route_5`). The top is not
-signed off: its full run says SIGNOFF FAIL on the static IR drop on VSS
-(2.05% against 2%), and it is open on slew and on one router marker (run
-record `top_route_9`). Both levels were built from the RTL in `rtl/`
-(last RTL change at commit 723b60b, the AHB slave's hold flag) with the
+signed off: its full run with `--record` says SIGNOFF OPEN, with 27
+checks passing and only the two open items left, slew behind the
+pass-through's hop and one router marker (run record `top_route_10`).
+Both levels were built from the RTL in `rtl/` (last RTL change at commit 723b60b, the AHB slave's hold flag) with the
 committed flow. The die outline is 475.17 x 316.78 um (3:2). Timing is at
 1.1 GHz at the SS corner, with scan flops, clock gates, 5% OCV and the
 specified uncertainty.
@@ -72,21 +72,25 @@ coverage 100% and 100%, mutants 26 of 30 and 18 of 20), equivalence, the
 RTL match, crossings, routing, DRC and the LVS trace.
 
 The top was built again on the grid with one more M5 pair inside each edge
-of the spine's rows that faces a slice. Its hand-off (`make top-eco-swap`,
-variant `eco_swap`) is threshold swaps on an incremental timing ECO
+of the spine's rows that faces a slice. Its hand-off (`make top-eco-grid`,
+variant `eco_grid`, run record `top_route_10`) adds M6 pairs between the
+west edge strip's own, so that they stand every 5.4 um there
+(`flow/grid_strips.py`), and routes the signal nets that they meet again,
+with no cell changed. Under it lie threshold swaps (`make top-eco-swap`,
+variant `eco_swap`, run record `top_route_9`) on an incremental timing ECO
 (`make top-eco-fix`, variant `eco_fix`) on the threshold swaps of its
 routed base (`make top-eco-vt`). The timing ECO hangs the core reset
 synchronizer's second stage one trunk buffer higher (port skew), puts a
 clock buffer halfway along the smoothing select's 92 um clock wire
 (clock-pin slew), and mends hold with delay cells at the endpoints' own
 pins. The threshold swaps after it speed up 15 pass-through inputs whose
-new delay cells had cost setup. Its full `signoff run` with `--record` is
-FAIL: 26 checks pass, among them setup (+1.5 ps at SS) and hold (+1.6 ps
-at FF) in both modes, the clocks, levels (on the slice's passing run),
-function (bench, gatesim, coverage, mutants 30 of 30 and 20 of 20),
-equivalence, crossings, DRC and the LVS trace. The static drop on VSS
-misses by 0.05% (2.05%), slew misses on 332 pins behind the pass-through's
-hop, and one M4 marker is left.
+new delay cells had cost setup. The hand-off's full `signoff run` with
+`--record` is OPEN: 27 checks pass, among them setup (+2.4 ps at SS) and
+hold (+0.9 ps at FF) in both modes, the clocks, IR drop (1.51% VDD, 1.66%
+VSS), levels (on the slice's passing run), function (bench, gatesim,
+coverage, mutants 29 of 30 and 20 of 20), equivalence, crossings, DRC and
+the LVS trace. Slew misses on 340 pins behind the pass-through's hop, and
+one M4 marker is left.
 
 Scripts of earlier passes that this build does not use stay in the tree,
 outside the build and CI: `make top-eco-repair` (the whole top routed
@@ -98,42 +102,39 @@ its timing ECO, which lost 29 ps of setup on `slice_route_4`).
 The open items and their figures stand in `signoff/pending`. What still
 misses and why:
 
-- The top's static IR drop on VSS: 2.05% (14.4 mV against 14 mV) in the
-  west edge strip (x 9.8 um, y 236.5 um), among the pass-through's input
-  registers and the delay cells that the timing ECO put at them (33 of
-  1,081 cells within 6 um and 10 um of the point). The threshold swaps
-  before the ECO read 1.59%. Its row was added after the run.
-- The top's slew: 332 pins over 320 ps at SS, the worst on the
+- The top's slew: 340 pins over 320 ps at SS, the worst on the
   pass-through's output registers behind the hop (735.6 ps). Each hop net
   runs about 259 um on M6 across a whole slice (about 7.8 kOhm, 53 fF)
   from a BUFx16f in the spine, and no repeater can stand over a slice: the
   hop needs a feedthrough in the slice or a route round it.
 - The top's routing: one M4 spacing marker at the edge of an output buffer
-  memory, left by every pass.
+  memory, left by every pass, 24 nm above the edge where the two overflow
+  memories abut.
 - The slice's floorplan targets. The smaller netlist of the delay-target
   synthesis starts the slice at 50.32% (target 51 +/- 0.5%), and the
   placement leaves a strip 56.1 um tall above `u_buf_0` without a cell
   (channels at most 12 um). CI holds the floorplan check to exactly these
   two findings (`flow/mce_slice/floorplan_misses.txt`).
-- Flat timing (`make flat-sta`, own check, run record `top_route_9`):
-  setup -8.2 ps at SS on pass-through inputs, whose budgets count from the
+- Flat timing (`make flat-sta`, own check, run record `top_route_10`):
+  setup -7.2 ps at SS on pass-through inputs, whose budgets count from the
   mean arrival of every register once the slices are flat, and hold
-  -7.1 ps at FF across the top-to-slice boundary, which the slice's views
+  -7.6 ps at FF across the top-to-slice boundary, which the slice's views
   time a few picoseconds better. The shift mode at SS passes. The scan
-  shift simulation passes on both hand-offs (`make scan-sim`, all chains).
+  shift simulation passes on both hand-offs' netlists (`make scan-sim`,
+  all chains, run record `top_route_9`; the grid ECO changed no cell).
 - Size. The statement of work estimates 26,000 cells a slice, 16,000 for
   the top and about 120,000 placed cells for the engine. Sign-off counts
   42,617 synthesized cells a slice and 61,418 for the top itself (four CORDIC
   lanes, 42-bit smoothing, the 512-bit pass-through and the eight-beat
   output FIFO), and the planned sizes are 44,000 and 71,000. Routed, the
-  engine holds 75,992 + 4 x 49,123 = 272,484 cells (`top_route_9`,
+  engine holds 75,992 + 4 x 49,123 = 272,484 cells (`top_route_10`,
   `slice_route_5`). Repair buffers, hold cells and the clock trees come on
   top of the synthesized counts. Nothing is padded or cut for a count.
 - The stage budget of 700 ps of logic was not measured on this build; the
   delay target of synthesis is derived from it.
 - Four faults of the RTL batch's review are open: 19, 21, 24 and 25
   (design review, "Review of the closure's RTL batch").
-- Mutants: slice 26 of 30 and 18 of 20, top 30 of 30 and 20 of 20; the
+- Mutants: slice 26 of 30 and 18 of 20, top 29 of 30 and 20 of 20; the
   verification plan gives the reason for each survivor.
 - Revision 2's flow starts from revision 1's netlists and the slice's pins;
   both changed with this build, and revision 2 was not built again.
@@ -143,21 +144,21 @@ misses and why:
 | target | specification | measured | run |
 |---|---|---|---|
 | clock at SS, slice | 909 ps | setup +8.1 ps, hold +14.3 ps at SS and +1.6 ps at FF | `slice_route_5` sign-off |
-| clock at SS, top | 909 ps | setup +1.5 ps, hold +11.6 ps at SS and +1.6 ps at FF, both modes | `top_route_9` sign-off |
+| clock at SS, top | 909 ps | setup +2.4 ps, hold +11.1 ps at SS and +0.9 ps at FF, both modes | `top_route_10` sign-off |
 | angle period | at most 1,103 + 256/LANES = 1,359 | 1,294 cycles (LANES = 1) | bench `test=workload` |
 | displacement loop | at most 36 cycles | 33 cycles | bench `test=workload` |
 | slice cells | planned 44,000 (statement 26,000) | 42,617 after synthesis, 42,683 with scan, 49,123 routed | `slice_route_5` |
-| top cells | planned 71,000, limit 142,000 (statement 16,000) | 61,418 after synthesis, 75,992 routed | `top_route_9` |
-| engine cells | about 120,000 placed | 272,484 routed (top and four slices) | `top_route_9`, `slice_route_5` |
+| top cells | planned 71,000, limit 142,000 (statement 16,000) | 61,418 after synthesis, 75,992 routed | `top_route_10` |
+| engine cells | about 120,000 placed | 272,484 routed (top and four slices) | `top_route_10`, `slice_route_5` |
 | slice start utilisation | 51% | 50.32% (miss) | `slice_route_5` |
 | outline | 3:2 | 475.17 x 316.78 um | `top_route_5` |
-| SLVT share | at most 35% | 16.5% slice, 11.0% top (routed) | `slice_route_5`, `top_route_9` |
+| SLVT share | at most 35% | 16.5% slice, 11.0% top (routed) | `slice_route_5`, `top_route_10` |
 | static IR drop, slice | 1.0% | 0.26% VDD, 0.49% VSS | `slice_route_5` sign-off |
-| static IR drop, top | 2.0% | 1.51% VDD, 2.05% VSS (miss) | `top_route_9` sign-off |
+| static IR drop, top | 2.0% | 1.51% VDD, 1.66% VSS | `top_route_10` sign-off |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `make ci` |
-| mutants caught | 26 of 30, 14 of 20 | slice 26 and 18, top 30 and 20 | `slice_route_5` and `top_route_9` sign-off |
+| mutants caught | 26 of 30, 14 of 20 | slice 26 and 18, top 29 and 20 | `slice_route_5` and `top_route_10` sign-off |
 | DRC, LVS trace, slice | sign-off | pass | `slice_route_5` sign-off |
-| DRC, LVS trace, top | sign-off | pass; one router marker left (open under routing) | `top_route_9` sign-off |
+| DRC, LVS trace, top | sign-off | pass; one router marker left (open under routing) | `top_route_10` sign-off |
 
 The figures come from the run records in `runs/` at the commit that added
 them; `runs/runs.csv` lists every run and `runs/signoff.csv` the figures of
@@ -210,8 +211,10 @@ top-eco-vt` and `make slice-eco-vt` swap thresholds on a routed database
 `TOP_ECO_VT_FROM` or `SLICE_ECO_VT_FROM` names another variant.
 `make signoff` runs them after the routed levels. The hand-offs come from
 `make slice-eco-skew` (late clocks and slew sizing on the slice's
-incremental ECO, run record `slice_route_5`) and `make top-eco-swap`
-(threshold swaps on the top's incremental ECO, `top_route_9`).
+incremental ECO, run record `slice_route_5`) and `make top-eco-grid`
+(M6 pairs added in the west strip of the top's threshold swaps, with the
+nets they meet routed again, `top_route_10`; `flow/grid_strips.py`).
+`make top-handoff-image` draws the top hand-off's pictures.
 `make slice-eco-fix` and `make top-eco-fix` repair a routed level in the
 router's incremental mode: only the nets whose pins changed are routed
 again, with the nets that `flow/edge_pins.py` lists (wires that meet a pin
